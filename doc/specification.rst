@@ -9,11 +9,10 @@ each of 32 SRS ports and keeps, for every port, the covariance of its
 carrier. A 265-wire downlink antenna bus passes through the block with exactly
 two cycles of latency.
 
-This document is the specification of the block. The ports and registers, and
-the outcome wherever two requests meet, are given in the interface
-specification (``doc/interface.rst``). The requirements are those of the
-statement of work for the block; the design review findings and the tests that
-cover them are listed in ``doc/design_review.rst``.
+The ports and registers, and the outcome wherever two requests meet, are given
+in the SRS covariance assembler interface. The requirements are those of the
+Omura-SCA statement of work. The review findings and the tests that cover them
+are listed in the SRS covariance assembler design review.
 
 Parameters
 ----------
@@ -272,7 +271,7 @@ whether or not the set changed.
 Overflow bound
 --------------
 
-Let |R| <= 2^30 before a merge. Forgetting with s = 2 gives
+Let ``|R| <= 2^30`` before a merge. Forgetting with s = 2 gives
 ``R - floor(R/4)``, which lies between 3R/4 and 3R/4 + 3/4, so its magnitude is
 at most 3*2^28 (it is an integer). A hop of at most 1,024 vectors adds at most
 1024 * 2^18 = 2^28 to each part, so the magnitude stays at or below 2^30 at the
@@ -379,12 +378,53 @@ entry 2k in bits [63:0] and entry 2k+1 in bits [127:64] (zero where E is odd).
 ``cov_tuser[5K-1:0]`` holds the beam set, beam S[i] in bits [5i+4:5i], on every
 beat, and ``cov_tlast`` marks the last beat. One request is served at a time.
 
+Throughput
+----------
+
+The input takes one vector per frame, which is four cycles per vector or
+307.2 million vectors per second. Only the initialization sweep and the hop
+interlock can hold it.
+
+A merge holds the input only when the next vector of its port arrives before
+the merge has written. We count from frame f, in which beat 3 of the hop-last
+vector is accepted. Its covariance updates issue Lc frames later, where Lc is
+the fixed latency of the pipeline, so the merge reads in frame f + Lc + 1 at
+the earliest and writes two frames later. The next vector of the port can
+then continue in frame f + Lc + 4. With port-interleaved traffic that vector
+comes in frame f + 32, so the merge may start up to 28 - Lc frames late
+before the input waits.
+
+Merges have priority, so while they wait they get at least 64 of every 65
+frames. When hops average two vectors or more, hop ends come at most every
+second frame on average and the merge queue drains between bursts. The
+worst burst is every port ending a hop in the same round. It brings 32
+merges in 32 frames, they are served at one per frame, and a readout that
+ages out during the burst delays the last of them by one frame. The input
+therefore keeps one vector per frame at any readout load while Lc is at most
+27 frames.
+
+Two cases do wait, and the interface gives their rules in section Waits:
+
+- A port whose next hop follows at once loses Lc + 3 frames at the input for
+  its own merge.
+- One-vector hops on all ports end a hop in every frame. With a readout
+  request always waiting, each readout costs the merge queue one frame, and
+  once the queue falls more than 28 - Lc frames behind, the input carries 64
+  vectors in 65 frames.
+
+A readout waits at most 64 frames behind merges, plus the time for its own
+port's pending merge. With grants alternating between merges and readouts
+instead, a readout waiting at every hop end would halve the merge rate. The
+burst above would then finish the merge of port 31 about 64 frames after the
+first hop end, while its next vector is due 32 frames after its last. That is
+why merges have priority.
+
 Registers and resets
 --------------------
 
 The registers live in the core domain and are reached from the 32-bit
-AHB-Lite port on ``hclk`` through a toggle handshake (see the interface
-specification for the map and the outcome of each access).
+AHB-Lite port on ``hclk`` through a toggle handshake. The interface gives the
+map and the outcome of each access, in sections Registers and Resets.
 
 * ``rst_n`` is asserted asynchronously and released through ``sca_sync`` in
   the core domain, then used synchronously. The clock must run while it is
@@ -415,3 +455,393 @@ output, so chains invert. ``scan_out`` is gated by ``scan_en``, so it is
 constant in functional mode. Register groups with a common enable are clocked
 through ``sca_clock_gate`` (an ICG cell) whose test enable is ``test_mode``.
 The SRAM clocks are not gated.
+
+Sizing
+------
+
+``TRACKED_BEAMS`` K sets E = K(K+1)/2 entries per port and NB = ceil(E/2)
+covariance banks, beside the four power banks. The requirements plan K = 4
+and let the architects choose K from three to five within ten macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - K
+     - E
+     - covariance banks
+     - macros
+     - readout beats
+     - ``cov_tuser`` bits
+   * - 3
+     - 6
+     - 3
+     - 7
+     - 3
+     - 15
+   * - 4
+     - 10
+     - 5
+     - 9
+     - 5
+     - 20
+   * - 5
+     - 15
+     - 8
+     - 12
+     - 8
+     - 25
+
+K = 5 needs twelve macros, so it is out of range. K is set once, after the
+first synthesis and placement, to the value whose placed-cell count comes
+nearest 50,000. The run record of that placement gives the counts for K = 3
+and K = 4 and the choice. The RTL, the port widths, the bank map, the ID
+register and the floorplan script all follow K, so a choice of 3 changes no
+hand-written number.
+
+Floorplan
+---------
+
+Data flows from west to east. The input pins and the DFT sit on the west
+side, the banks stand in three macro columns in the middle, and the readout,
+the registers and the bus take the east side.
+
+Die size
+~~~~~~~~
+
+We size the die from a placed design, because the synthesized area is 20 to
+40% below the placed one until scan, repair and the clock tree are in. The
+rule is:
+
+- core area = (placed standard-cell area + macro area) / 0.53
+- die height = 1.4 x die width
+- a core margin of 1 um on each side, which keeps the rows clear of the pins
+
+With about 50,000 placed cells of roughly 0.14 um² (7,000 um²) and nine
+macros of 8.36 x 28 um (2,107 um²), the core is 17,183 um². The die is then
+112.5 x 157.5 um, with a core of 110.5 x 155.5 um. The outline is fixed at
+RTL freeze by the same rule, from a placed run with scan and repair in.
+
+Macro columns
+~~~~~~~~~~~~~
+
+No column holds more than four macros, so the tallest is 112 um and leaves
+43.5 um of the core height at the nominal size. The macros of a column abut,
+so there is no gap to block. Each column is centred on the middle of the core
+height, with its banks in ascending order from the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - banks
+     - orientation
+     - pins face
+   * - power
+     - ``u_pwr_bank_0`` to ``_3``
+     - R0
+     - west, to the power update logic
+   * - covariance A
+     - ``u_cov_bank_0`` and ``_1``
+     - MY
+     - east, into the channel
+   * - covariance B
+     - ``u_cov_bank_2`` to ``_4``
+     - R0
+     - west, into the channel
+
+The power column and column A stand back to back. Every macro side that faces
+cells has a 1 um halo. The macro pins are on M4 at the macro edge, 0.096 um
+apart, and reach the update logic straight across the halo.
+
+Regions
+~~~~~~~
+
+Across the core the three columns take 25.08 um and their four halos 4 um,
+which leaves 81.4 um for logic. The east region needs at least 14 um, because
+no row segment may be shorter and because the bus pins need 14.5 um of the
+north and south edges above it. The other 67.4 um are split between the west
+region and the channel in the ratio of their estimated logic, 38 to 26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - region
+     - x in the core (um)
+     - contents
+   * - west
+     - 0 to 40.0
+     - input slice at the pins, row and column DFT, squarers, beam buffer,
+       power update logic, selector and beam-set table
+   * - power column, column A
+     - 41.0 to 57.72
+     - six banks
+   * - channel
+     - 58.72 to 86.1
+     - product unit and merge in the middle, covariance update logic
+       against the pins of both covariance columns
+   * - column B
+     - 87.1 to 95.46
+     - three covariance banks
+   * - east
+     - 96.46 to 110.5
+     - readout, registers and synchronizers, bus pipeline
+
+The x positions are those of the nominal die. At the final die the same rule
+gives them, with the east region kept at 14 um. The bus has no logical tie to
+the block, so it crosses the east region, where there is least logic. Stage 1
+is placed near the north edge and stage 2 near the south edge, about 145 um
+apart.
+
+Pins
+~~~~
+
+Pins on the west and east edges use M4 and M6, and pins on the north and
+south edges use M5 and M7. With pins two tracks apart on both layers of a
+pair, an edge takes 1/0.096 + 1/0.128 = 18.2 pins per um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 14 26
+
+   * - edge
+     - ports
+     - pins
+     - length (um)
+   * - west
+     - ``s_axis_srs_*``, ``clk``, ``rst_n``
+     - 268
+     - 14.7
+   * - east
+     - ``cov_*``, ``s_ahb_*``, ``hclk``
+     - 246
+     - 13.5
+   * - north
+     - ``dl_in_*``, over the east region
+     - 265
+     - 14.5
+   * - south
+     - ``dl_out_*`` over the east region, ``scan_*`` and ``test_mode`` at the
+       west end
+     - 265 and 18
+     - 14.5 and 1.0
+
+The bus pins have the same x order on the north and south edges, so the 265
+wires run straight down on M5 and M7. Above the east region the edge offers
+16 um (the region, the halo of column B and the core margin). The SRS pins
+are centred on the west edge in front of the input slice, and the covariance
+and AHB-Lite pins on the east edge in front of the readout and registers.
+
+Power grid
+----------
+
+- M1 and M2 carry the rails along every row.
+- M5 (vertical) and M6 (horizontal) straps cross the core. Over the macros the
+  M5 straps land on the macros' M4 supply rails.
+- M7 carries vertical straps.
+- M8 (horizontal) and M9 (vertical) form the top mesh. Its M9 straps are the
+  VDD and VSS pins of the block.
+
+Signals use M1 to M7 only. The straps start from the kit's 5.4 um pitch on M5
+and M6, and the grid script sets their widths and pitches to meet the drop
+budget below. Over the east region the bus runs on M5 and M7 between the
+straps and needs 265 of the about 580 tracks there.
+
+Static IR drop is at most 3% per rail, seen from the M9 pins at the typical
+corner, which is 21 mV at 0.7 V. The power is that of the workload run, with
+2 mW added to each macro on top of its Liberty power (18 mW for the nine). The
+3% is the share of the block. The drop of the chip's grid down to the M9 pins
+adds to it and is budgeted at the chip level.
+
+Clock tree
+----------
+
+The ``clk`` root is at the west edge. The tree for the flops is balanced over
+the whole die, because the registers on port paths sit at all four edges and
+must arrive within 40 ps of the mean arrival, which is 5% of the period. The
+clock gates of ``sca_clock_gate`` are part of this tree.
+
+The clock pins of the nine macros (``rclk`` and ``wclk``) are left off the
+tree while it is built. They are then tied to a point of the tree about 40 ps
+ahead of the mean arrival at their bank's flops. The reason is hold at the
+macro inputs at FF. The macro needs 50 ps of hold plus 10% for its typical
+view and 8 ps of uncertainty, 63 ps in all. The registers that drive its pins
+give only 27 to 42 ps of clock-to-output at FF after the early derate. With
+the macro clock 40 ps early, data changes 67 to 82 ps after the macro's edge,
+4 to 19 ps more than needed, and no delay cell is needed on the R1 net. The
+early clock also gives the read path of the loop 40 ps (see Timing budgets),
+and costs the write and address pins 40 ps, which they have to spare.
+Sign-off leaves macros out of the mean arrival, so the offset moves no port
+budget.
+
+Note that the fastest drivers keep only 4 ps, before OCV on the clock at FF.
+A macro input that still misses hold gets a copy of R1 for itself, and the
+delay cells go on that copy instead of the loop.
+
+The ``hclk`` root is at the east edge, next to the AHB-Lite pins. Its tree
+serves the slave and its half of the handshake, and its port registers are
+held to the same 40 ps. In shift mode both clocks run at 10 ns on the same
+trees, and ``test_mode`` opens the clock gates.
+
+Timing budgets
+--------------
+
+Each budget is the library delay at SS (0.63 V, 100 C) that a path may have
+before the 5% late derate. The terms are:
+
+- the period T, 813.8 ps for ``clk`` and 2,500 ps for ``hclk``
+- the setup uncertainty U, 25 ps on ``clk`` and 75 ps on ``hclk``
+- 25 ps of setup at the capturing flop
+- the macro's 218 ps clock-to-output and 50 ps setup and hold, raised by 10%
+  to 239.8 ps and 55 ps because the macro has a typical view only
+- OCV on the clock, 10 ps between two registers for the part of the tree
+  they do not share, and 15 ps at a port, where the register's insertion
+  of up to 300 ps is derated by 5% against the mean arrival
+- the 40 ps that a port register may sit from the mean arrival
+- about 78 ps of clock-to-output for the flop that starts a path (SDFHx1 at
+  SS, 40 ps input slew, 3 fF)
+
+The accumulator loop shows the arithmetic. From the macro's clock edge the
+read path has 813.8 - 25 - 239.8 - 25 - 10 = 514.0 ps, and the derate leaves
+514.0 / 1.05 = 489.5 ps of library delay. With the macro clock 40 ps early the
+read data starts 40 ps sooner, which gives 554.0 / 1.05 = 527.6 ps. The other
+rows follow in the same way, with D the port delay from the interface:
+
+- (T - U - 25 - 10) / 1.05 - 78 from register to register
+- (T - U - 55 - 40 - 10) / 1.05 - 78 from a register to a macro pin
+- (T - U - D - 25 - 40 - 15) / 1.05 from an input port to a register
+- (T - U - D - 40 - 15) / 1.05 from a register's clock pin to an output port
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - path
+     - from, to
+     - budget (ps)
+   * - accumulator read, macro clock 40 ps early
+     - macro clock pin, R1
+     - 528
+   * - accumulator read, balanced macro clock
+     - macro clock pin, R1
+     - 490
+   * - accumulator forward
+     - R1, R1
+     - 640
+   * - merge compute, with wire across the channel
+     - read data register, merge result register
+     - 640
+   * - macro inputs, macro clock 40 ps early
+     - R1 and request registers, macro pins
+     - 573
+   * - SRS input
+     - pins, input slice
+     - 389
+   * - ``s_axis_srs_tready``
+     - slice register, pin
+     - 413
+   * - covariance port in
+     - pins, registers
+     - 332
+   * - covariance port out
+     - registers, pins
+     - 356
+   * - bus in
+     - pins, stage 1
+     - 294
+   * - bus out
+     - stage 2, pins
+     - 318
+   * - bus stage 1 to stage 2, about 145 um of buffered wire
+     - stage 1, stage 2
+     - 640
+   * - AHB-Lite in
+     - pins, registers
+     - 1,186
+   * - AHB-Lite out
+     - registers, pins
+     - 1,210
+
+The scan ports have 4 ns each way on a 10 ns clock, which no path comes near.
+The address and data of the register handshake are held while their toggle
+passes four flops, and each direction is bounded to one ``clk`` period
+(813.8 ps) with clock latencies ignored. Hold at the macro inputs is covered
+under Clock tree.
+
+The milestone for the RTL is placed timing at SS, with scan flops, clock
+gates, 5% OCV and uncertainty, within 5% of the period (41 ps). SLVT cells
+stay at most 25% of all cells.
+
+Verification
+------------
+
+The Python reference model is bit-exact to the RTL and comes before it.
+The self-checking testbench is written from this specification and the
+interface by someone other than the RTL's author. It reads case files from
+the model's generator, compares each result with the model and checks the
+rules of the interface. Each run is selected by ``+test=NAME``, and the ten
+runs together must take less than 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - shows
+   * - ``workload``
+     - Sustained port-interleaved traffic with readouts, against the model.
+       It prints ``FIGURE cycles_per_vector``, which must be at most 4.0, and
+       gives the activity for power.
+   * - ``merge_sets``
+     - Hop-end merges with every kind of set change (an unchanged set, kept
+       beams that move, new beams that are seeded) and a hop whose strongest
+       beams lie in polarization 1.
+   * - ``saturation``
+     - A hop with several saturated beams, ranked by the tie-break and
+       seeded from 65535, and beam values that saturate in rounding.
+   * - ``backtoback``
+     - A port whose next hop follows at once, with the wait of the interface
+       and exact results.
+   * - ``readout_live``
+     - Readouts against live traffic and merges, each equal to an admissible
+       state of the port with its beam set, under ``cov_tready``
+       backpressure.
+   * - ``hopend_burst``
+     - One-vector hops on all ports under continuous readout requests, and
+       bursts of 32 hop ends, against the readout bound and the input rate.
+   * - ``proto``
+     - ``tlast`` on a wrong beat, tags that change inside a vector, pauses
+       inside a vector, hop_last without hop_first and hop_first in the
+       middle of a hop, with STATUS and its clearing.
+   * - ``forget2``
+     - Merges with SHIFT2 set, and a change of SHIFT2 between hops.
+   * - ``rst_core``
+     - ``rst_n`` alone in mid-traffic, with AHB-Lite accesses at each step,
+       an access in the first cycle after release, the sweep, and the bus
+       running through.
+   * - ``rst_ahb``
+     - ``s_ahb_hresetn`` alone in mid-traffic and asserted between ``hclk``
+       edges, with accesses at each step, a write in the first cycle after
+       release read back, and the core and CTRL kept.
+
+Project scripts cover what the sign-off command does not measure:
+
+- scan shift simulation, which shifts a pattern through each chain of the
+  final netlist and checks it at ``scan_out`` with the chain's inversion
+- four-state reset simulation in Icarus, in which no control output is
+  unknown after reset (the bus outputs have no reset and become known two
+  cycles after their inputs)
+- bus latency on the final netlist, exactly two cycles
+- per-bank loop slack, the worst slack of each of the nine accumulator loops
+  at SS with OCV, with the SLVT cells on those paths
+- SLVT share, at most 25% of cells
+- utilization of the placed design against 53%
+- skew and insertion, with the port registers within 40 ps of the mean, the
+  macro clock pins about 40 ps early, and the insertion of both trees
+- floorplan check in CI, which holds the placed design and the flow settings
+  to the utilization, halos, pin edges, macro columns and orientation, scan
+  chains and routing layers above
+
+The sign-off command judges the rest, from simulation of the netlists,
+coverage and mutants to timing at every corner, the power grid, IR drop, DRC
+and LVS.

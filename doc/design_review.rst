@@ -1,0 +1,165 @@
+SRS covariance assembler design review
+======================================
+
+The plan was reviewed against the requirements before any design work. Each
+finding came with a case worked through the plan that shows the fault, and
+the plan was changed before the RTL was written. Bench runs are named by
+their ``+test=`` argument.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A write leaves the request, seen and acknowledge toggles at 1. When
+       ``rst_n`` alone clears the core half, the fabric half still holds its
+       request, so the core repeats the old write after release and the next
+       real access completes at once with stale data. ``s_ahb_hresetn`` alone
+       fails the same way from the other side.
+     - high
+     - Either reset clears both halves of the handshake. The ``hclk`` side
+       answers ERROR while it sees the core in reset. The interface states
+       the outcome for an access caught at each step by each reset.
+     - ``rst_core``, ``rst_ahb``
+   * - R2
+     - A readout of port 31 reads entries 0 to 4 in one frame. Merges then
+       take every free slot for 32 frames, so entries 5 to 9 are read after
+       the merge of port 31, in the new beam order, while ``cov_tuser``
+       carries the old set.
+     - high
+     - The two free read slots of a frame go to one requester. A readout
+       reads all entries and the beam set in the same frame.
+     - ``readout_live``
+   * - R3
+     - Old set {1, 10, 11, 12} and new set {10, 11, 12, 20} move old entry 7
+       in bank 2 to new entry 4 in bank 4. Read in the last free slot of a
+       frame, it had one cycle for the macro, the forwarding select, a 32-bit
+       subtract, a 12-way select and up to 112 um of wire before the first
+       write slot.
+     - high
+     - A merge reads in frame F, computes from registers in F+1 and writes in
+       F+2. A new merge can still start in every frame.
+     - placement record (merge paths at SS), ``merge_sets``
+   * - R4
+     - ``s_ahb_hresetn`` is released and the master starts a write in the
+       next cycle. A two-flop release still holds the slave in reset at the
+       edge that samples the address phase, so the write is lost with an OKAY
+       response.
+     - high
+     - ``s_ahb_hresetn`` resets the ``hclk`` registers directly, since
+       AHB-Lite releases it synchronously, and is timed as an AHB-Lite input.
+       Only its copy for the core passes a synchronizer.
+     - ``rst_ahb`` (write in the first cycle after release, read back)
+   * - R5
+     - Sized from the synthesized area, the die is 100.6 x 140.8 um. A column
+       of five covariance macros is 140 um tall and leaves 0.8 um for halos
+       and margins.
+     - high
+     - No column holds more than four macros. Covariance banks 0 and 1 stand
+       mirrored against the power column and banks 2 to 4 stand across the
+       channel. The outline at RTL freeze comes from a placed run with scan
+       and repair in.
+     - floorplan check in CI
+   * - R6
+     - The macro needs 55 ps of hold (typical view plus 10%) and 8 ps of
+       uncertainty at FF, while an LVT scan flop gives 27 to 42 ps of
+       clock-to-output. About 700 macro inputs miss by 21 to 36 ps, which
+       would take 1,400 to 3,500 delay cells at the pin faces, some on the
+       accumulator loop.
+     - medium
+     - Each macro's clock pins are clocked about 40 ps ahead of the bank's
+       flops. A pin that still needs repair gets its own copy of R1, so no
+       delay cell lands on the loop.
+     - full sign-off run, hold at FF with the macro clock offset
+   * - R7
+     - With one-vector hops on 32 interleaved ports a merge waits in every
+       frame and takes both free read slots, so ``cov_req_ready`` never
+       rises.
+     - medium
+     - A readout that has waited 64 frames with merges granted takes the next
+       frame. This replaced the alternating grants of the plan (case A
+       below). The merge queue holds 32 entries, one per port.
+     - ``hopend_burst``
+   * - R8
+     - 813.8 - 25 - 239.8 - 25 - 10 leaves 514 ps, and the 5% data derate
+       leaves about 490 ps of library delay for the loop, not 510. The port
+       rows left out the capturing setup, the 40 ps offset of port registers
+       and OCV on the insertion delay.
+     - medium
+     - The specification derives all budgets with these terms. The early
+       macro clock brings the loop back to about 528 ps.
+     - placement record (loop and merge paths at SS with OCV)
+   * - R9
+     - I² + Q² of an 8-bit beam reaches 32,768, so two full-scale vectors
+       saturate a power word. With five saturated beams the tie-break keeps
+       beams 2, 5, 9 and 21 and drops beam 22 whatever its real strength, and
+       the seeds come from the saturated value.
+     - medium
+     - None in the architecture, because the formats are the requirement's.
+       The specification places the binary point of the power beam with this
+       in mind and states the level at which ranking is lost.
+     - ``saturation``
+   * - R10
+     - A selector built from the hop-end text would see only the power words
+       at address 2p, beams 0 to 15, and would never keep a beam of
+       polarization 1.
+     - low
+     - A hop end reads eight power words, two from each power bank over the
+       four phases.
+     - ``merge_sets`` (a hop whose strongest beams lie in polarization 1)
+   * - R11
+     - If K = 4 synthesizes to 58,000 cells and K = 3 to about 6,000 fewer,
+       the sizing rule picks K = 3, with seven macros, three readout beats and
+       15 bits of beam indices.
+     - low
+     - None to the rule, because the requirements let the architects choose
+       K from three to five within ten macros. The choice uses placed counts,
+       and the RTL, port widths, bank map and floorplan script follow K.
+     - first synthesis and placement record
+
+Findings from reading the plan
+------------------------------
+
+Two more faults were found in the plan after the review. Both changed the
+architecture and are fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - A
+     - Readout traffic stalls the full-rate input at every hop end. With
+       alternating grants and a readout always waiting, merges start only in
+       every second frame. When all 32 ports end a hop in one round, the
+       merge of port 31 finishes about 64 frames after the first hop end,
+       while its next vector is due 32 frames after its last.
+     - high
+     - Merges have priority. A readout that has waited 64 frames with merges
+       granted takes the next frame.
+     - ``hopend_burst``
+   * - B
+     - ``s_ahb_hresetn`` may be asserted between ``hclk`` edges, since
+       AHB-Lite makes only its release synchronous. The cleared request
+       toggle can then cross into ``clk`` a cycle before the reset copy and be
+       taken as a new write of zero into CTRL.
+     - high
+     - Each side passes the synchronized toggle of the other side through two
+       more flops, cleared by its own copy of the other reset, so the reset
+       copy always arrives first.
+     - ``rst_ahb``, with the reset asserted between ``hclk`` edges. The race
+       needs a synchronizer stage that resolves late, which neither the
+       simulation nor static timing shows, so the fix rests on the flop count
+       above.
