@@ -9,13 +9,15 @@ from sca_model import (
     BEAMS, CTRL_ADDRESS, ID_ADDRESS, PORTS, POWER_MAX, STATUS_ADDRESS, ScaModel, pack_beat,
 )
 
-TRACKED_BEAMS = 4
+TRACKED_BEAMS = 3
 CASE_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 FULL_SCALE = 32768
 
 # A readout may return the port's state after any prefix of the stream from 8
 # vectors before its request to 70 after it. The lower end covers vectors still
-# in the pipeline, the upper end a wait behind merges and earlier readouts.
+# in the pipeline, the upper end a wait behind merges and earlier readouts. It
+# never returns a state before the port's last merge, because a readout waits
+# while its port has a merge pending.
 WINDOW_BEFORE = 8
 WINDOW_AFTER = 70
 
@@ -114,6 +116,7 @@ class Readout:
     position: int  # vectors ahead of the request
     lower: int
     after: int | None
+    drained: int | None = None  # vectors ahead of the next drain
 
 
 class Case:
@@ -130,6 +133,7 @@ class Case:
         self.readout_time = 0
         self.longest_wait = 0
         self.merge_done = [0] * PORTS
+        self.last_merge = [0] * PORTS
 
     def write(self, address, data):
         self.records.append(f"A W {address:03x} {data:08x}")
@@ -160,13 +164,14 @@ class Case:
         self.time = max(self.time, self.merge_done[port]) + 4 + 4 * math.ceil(pause / 4)
         if last:
             self.merge_done[port] = self.time + MERGE_CYCLES
+            self.last_merge[port] = self.vectors
 
     def gap(self, cycles):
         self.records.append(f"G {cycles:04x}")
         self.time += cycles
 
     def request(self, port, after=WINDOW_AFTER):
-        lower = max(self.vectors - WINDOW_BEFORE, self.settled)
+        lower = max(self.vectors - WINDOW_BEFORE, self.settled, self.last_merge[port])
         self.records.append(f"Q {port:02x} {self.readouts:02x}")
         self.records.append(Readout(self.readouts, port, self.vectors, lower, after))
         self.readouts += 1
@@ -179,10 +184,15 @@ class Case:
     def drain(self):
         self.records.append("D")
         self.settled = self.vectors
+        for record in self.records:
+            if isinstance(record, Readout) and record.drained is None:
+                record.drained = self.vectors
         self.time = max(self.time, self.readout_time) + DRAIN_CYCLES
 
     def admissible(self, readout):
         upper = self.vectors if readout.after is None else readout.position + readout.after
+        if readout.drained is not None:
+            upper = min(upper, readout.drained)
         history = self.history[readout.port]
         states = [state for position, state in history if position <= readout.lower][-1:]
         states += [state for position, state in history if readout.lower < position <= upper]
@@ -219,20 +229,21 @@ class Case:
 
 # SCRIPTED HOPS
 
-# Each set differs from the one before it in one way: none, one position,
-# all four, the example from the plan, and polarization 1 only.
+# Each set differs from the one before it in one way: no change, one beam
+# replaced, all replaced, or a move into polarization 1. The beam maps below
+# move the replaced beam through every pair of old and new positions.
 SET_SCRIPT = [
-    [0, 1, 2, 3],
-    [1, 2, 3, 9],
-    [1, 3, 4, 9],
-    [0, 1, 3, 9],
-    [0, 1, 3, 30],
-    [0, 1, 3, 30],
-    [8, 12, 20, 27],
-    [1, 10, 11, 12],
-    [10, 11, 12, 20],
-    [17, 21, 26, 31],
-    [17, 21, 26, 31],
+    [0, 1, 2],
+    [1, 2, 9],
+    [1, 4, 9],
+    [0, 1, 4],
+    [0, 4, 30],
+    [0, 2, 4],
+    [2, 3, 4],
+    [1, 10, 11],
+    [10, 11, 20],
+    [17, 21, 26],
+    [17, 21, 26],
 ]
 
 BEAM_MAPS = [
@@ -248,13 +259,14 @@ BEAM_MAPS = [
 
 # Ties need exact powers: even row bins, quarter-turn phases and amplitudes in
 # steps of 256, so that every tied beam rounds to the same power beam. Each hop
-# lists its expected ranking. They run in this order, so the last two tie a
-# kept beam with a new one.
+# lists its expected ranking, and in each the last kept place is tied. They run
+# in this order, so that the last two tie a kept beam with a new one, once with
+# the kept beam lower and once with the new one lower.
 TIE_HOPS = [
     ({2: 3072, 6: 3072, 10: 3072, 14: 3072, 18: 3072, 22: 3072}, [2, 6, 10, 14, 18, 22]),
     ({24: 5120, 30: 4096}, [24, 30, 0, 1, 2]),
-    ({4: 5120, 20: 4608, 28: 6144, 24: 2048, 26: 2048}, [28, 4, 20, 24, 26]),
-    ({28: 6144, 20: 5120, 4: 4608, 2: 2048, 24: 2048}, [28, 20, 4, 2, 24]),
+    ({28: 6144, 4: 5120, 24: 2048, 26: 2048}, [28, 4, 24, 26]),
+    ({28: 6144, 20: 5120, 2: 2048, 4: 2048}, [28, 20, 2, 4]),
 ]
 
 
@@ -274,32 +286,44 @@ def set_hop(generator, target):
     return strong
 
 
-def set_changes(case, ports):
+def script_hops(generator, index):
+    beam_map = BEAM_MAPS[index % len(BEAM_MAPS)]
+    hops = []
+    for target in SET_SCRIPT:
+        assert len(target) == TRACKED_BEAMS
+        mapped = sorted(beam_map(beam) for beam in target)
+        hops.append((set_hop(generator, mapped), False, mapped))
+    return hops
+
+
+def tie_hops():
+    return [(strong, True, sorted(ranking[:TRACKED_BEAMS])) for strong, ranking in TIE_HOPS]
+
+
+# The first four ports are read after the first vector of every odd hop and
+# the others after every even one, so each merge is read back on four ports.
+def play_hops(case, ports, hops_of_port):
     generator = case.random
     queues = []
-    for index, port in enumerate(ports):
-        beam_map = BEAM_MAPS[index % len(BEAM_MAPS)]
-        hops = []
-        for target in SET_SCRIPT:
-            mapped = sorted(beam_map(beam) for beam in target[:TRACKED_BEAMS])
-            hops.append((set_hop(generator, mapped), False, mapped))
-        hops += [(strong, True, sorted(ranking[:TRACKED_BEAMS])) for strong, ranking in TIE_HOPS]
-
+    for index, hops in enumerate(hops_of_port):
         queue = []
-        for strong, tie, expected in hops:
+        for hop, (strong, tie, expected) in enumerate(hops):
             length = generator.randint(2, 3)
+            read = (hop + index // 4) % 2 == 1
             for step in range(length):
-                queue.append((strong, tie, expected, step == 0, step == length - 1))
+                queue.append((strong, tie, expected, step == 0, step == length - 1, read and step == 0))
         queues.append(queue)
 
     # interleave the ports vector by vector
     while any(queues):
         for port, queue in zip(ports, queues):
             if queue:
-                strong, tie, expected, first, last = queue.pop(0)
+                strong, tie, expected, first, last, read = queue.pop(0)
                 case.vector(port, scripted_vector(generator, strong, tie), first, last)
                 if last:
                     assert case.beams(port) == expected, (port, case.beams(port), expected)
+                if read:
+                    case.request(port)
 
 
 # CASES
@@ -326,14 +350,23 @@ def workload(case):
 
 
 def merge_sets(case):
-    set_changes(case, [0, 5, 11, 14, 17, 22, 28, 31])
+    ports = [0, 5, 11, 14, 17, 22, 28, 31]
+    play_hops(case, ports, [script_hops(case.random, index) + tie_hops() for index in range(len(ports))])
     case.final_readouts()
 
 
 def forget2(case):
+    ports = [1, 4, 9, 15, 16, 23, 27, 30]
     case.write(CTRL_ADDRESS, 1)
     case.read(CTRL_ADDRESS)
-    set_changes(case, [1, 4, 9, 15, 16, 23, 27, 30])
+    play_hops(case, ports, [script_hops(case.random, index) for index in range(len(ports))])
+
+    # Clear SHIFT2 only after a drain, because a merge uses the value of its
+    # compute frame and the model applies it at the hop-last vector.
+    case.drain()
+    case.write(CTRL_ADDRESS, 0)
+    case.read(CTRL_ADDRESS)
+    play_hops(case, ports, [tie_hops() for _ in ports])
     case.final_readouts()
     case.read(CTRL_ADDRESS)
 
@@ -382,6 +415,7 @@ def saturation(case):
             assert len(saturated) >= 2
             crowded += len(saturated) > TRACKED_BEAMS
             seeded += any(beam not in old and power[beam] == POWER_MAX for beam in case.beams(port))
+            case.request(port)
 
             # a moderate hop on top of the seeds
             if repeat % 2:

@@ -147,7 +147,7 @@ class PortState:
 
 
 class ScaModel:
-    def __init__(self, tracked_beams=4):
+    def __init__(self, tracked_beams=3):
         self.tracked_beams = tracked_beams
         self.pairs = entry_pairs(tracked_beams)
         self.ports = [PortState(tracked_beams) for _ in range(PORTS)]

@@ -2,8 +2,8 @@ import numpy as np
 import pytest
 
 from sca_model import (
-    CTRL_ADDRESS, ID_ADDRESS, STATUS_ADDRESS, TWIDDLE, ScaModel,
-    column_dft, pack_beat, power_beam, product, product_beam, row_dft,
+    CTRL_ADDRESS, ID_ADDRESS, MASK32, STATUS_ADDRESS, TWIDDLE, ScaModel,
+    column_dft, entry_pairs, pack_beat, power_beam, product, product_beam, row_dft,
 )
 
 # One twiddled value is off by at most half an LSB of rounding plus the
@@ -91,47 +91,56 @@ def test_beam_rounding_saturates():
 MERGE_EXAMPLE = {0: (2000, -1000), 2: (-3000, 700), 4: (1500, 1500), 10: (-2500, -2600)}
 
 
-def test_hand_computed_product():
+def word(real, imag):
+    return (imag & MASK32) << 32 | real & MASK32
+
+
+def beam_set(beams):
+    return sum(beam << 5 * i for i, beam in enumerate(beams))
+
+
+@pytest.mark.parametrize("tracked_beams", [3, 4])
+def test_hand_computed_product(tracked_beams):
     assert product((1000, -300), (-2047, 5)) == (-64016, 19034)
 
-    model = ScaModel()
+    model = ScaModel(tracked_beams)
     model.vector(0, plane_wave_beats(MERGE_EXAMPLE))
     tuser, words = model.readout(0)
+    entry = dict(zip(entry_pairs(tracked_beams), words))
 
     # beam 0 is (125, -62) and beam 2 is (-187, 44) after rounding to 12 bits
-    assert tuser == 0 | 1 << 5 | 2 << 10 | 3 << 15
-    assert words[0] == 608
-    assert words[1] == 0
-    assert words[2] == 1153
-    assert words[5] == 190 << 32 | (-816 & 0xFFFFFFFF)
+    assert tuser == beam_set(range(tracked_beams))
+    assert entry[(0, 0)] == 608
+    assert entry[(1, 1)] == 0
+    assert entry[(2, 2)] == 1153
+    assert entry[(0, 2)] == word(-816, 190)
 
 
-def test_merge_keeps_seeds_and_drops():
-    model = ScaModel()
+# Old set {0, 1, ..., K-1}. Hop powers are 80, 153, 72 and 200 for beams 0, 2,
+# 4 and 10, so beam 4 is left out at K = 3.
+@pytest.mark.parametrize("tracked_beams, beams, words", [
+    (3, [0, 2, 10], [608 - 304, 1153 - 576, 200 << 3, word(-408, 95), 0, 0]),
+    (4, [0, 2, 4, 10], [608 - 304, 1153 - 576, 72 << 3, 200 << 3, word(-408, 95), 0, 0, 0, 0, 0]),
+])
+def test_merge_keeps_seeds_and_drops(tracked_beams, beams, words):
+    model = ScaModel(tracked_beams)
     model.vector(0, plane_wave_beats(MERGE_EXAMPLE), hop_first=True, hop_last=True)
-    tuser, words = model.readout(0)
-
-    # old {0, 1, 2, 3}, new {0, 2, 4, 10}, hop powers 80, 153, 72 and 200
-    assert tuser == 0 | 2 << 5 | 4 << 10 | 10 << 15
-    assert words[0] == 608 - 304
-    assert words[1] == 1153 - 576
-    assert words[2] == 72 << 3
-    assert words[3] == 200 << 3
-    assert words[4] == 95 << 32 | (-408 & 0xFFFFFFFF)
-    assert words[5:] == (0,) * 5
+    assert model.readout(0) == (beam_set(beams), tuple(words))
 
 
-def test_merge_with_shift2():
-    model = ScaModel()
+@pytest.mark.parametrize("tracked_beams", [3, 4])
+def test_merge_with_shift2(tracked_beams):
+    model = ScaModel(tracked_beams)
     model.write(CTRL_ADDRESS, 1)
     model.vector(0, plane_wave_beats(MERGE_EXAMPLE), hop_first=True, hop_last=True)
-    words = model.readout(0)[1]
-    assert words[0] == 608 - 152
-    assert words[4] == (190 - 47) << 32 | (-816 + 204 & 0xFFFFFFFF)
+    entry = dict(zip(entry_pairs(tracked_beams), model.readout(0)[1]))
+    assert entry[(0, 0)] == 608 - 152
+    assert entry[(0, 1)] == word(-816 + 204, 190 - 47)
 
 
-def test_saturated_hop():
-    model = ScaModel()
+@pytest.mark.parametrize("tracked_beams", [3, 4])
+def test_saturated_hop(tracked_beams):
+    model = ScaModel(tracked_beams)
     full_scale = (32767, 32767)
     for v in range(9):
         beats = plane_wave_beats({(2, 4, 6)[v % 3]: full_scale, (16, 18)[v % 2]: full_scale})
@@ -139,24 +148,23 @@ def test_saturated_hop():
     state = model.ports[3]
     tuser, words = model.readout(3)
 
-    # five saturated beams, and 18 loses the tie to 16
+    # Five beams saturate and the tie-break keeps the lowest. Beam 2 stays at
+    # index 2 and the others are new.
     assert [state.power[beam] for beam in (2, 4, 6, 16, 18)] == [65535] * 5
-    assert state.beams == [2, 4, 6, 16]
+    assert state.beams == [2, 4, 6, 16][:tracked_beams]
+    assert tuser == beam_set(state.beams)
     assert words[0] == 3 * 261888 - 3 * 261888 // 2
-    assert words[1:4] == (65535 << 3,) * 3
-    assert words[4:] == (0,) * 6
+    assert words[1:tracked_beams] == (65535 << 3,) * (tracked_beams - 1)
+    assert words[tracked_beams:] == (0,) * (len(words) - tracked_beams)
 
 
 # PARAMETER AND STATUS
 
-def test_three_tracked_beams():
-    model = ScaModel(tracked_beams=3)
-    assert model.read(ID_ADDRESS) == 0x5CA00103
-    model.vector(0, plane_wave_beats(MERGE_EXAMPLE), hop_first=True, hop_last=True)
-    tuser, words = model.readout(0)
-    assert tuser == 0 | 2 << 5 | 10 << 10
-    assert len(words) == 6
-    assert words[2] == 200 << 3
+@pytest.mark.parametrize("tracked_beams, identity, entries", [(3, 0x5CA00103, 6), (4, 0x5CA00104, 10)])
+def test_tracked_beams(tracked_beams, identity, entries):
+    model = ScaModel(tracked_beams)
+    assert model.read(ID_ADDRESS) == identity
+    assert model.readout(31) == (beam_set(range(tracked_beams)), (0,) * entries)
 
 
 @pytest.mark.parametrize("tlast_beats, tag_mismatch, status", [
