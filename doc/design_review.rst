@@ -2,9 +2,11 @@ SRS covariance assembler design review
 ======================================
 
 The plan was reviewed against the requirements before any design work. Each
-finding came with a case worked through the plan that shows the fault, and
-the plan was changed before the RTL was written. Bench runs are named by
-their ``+test=`` argument.
+finding came with a case worked through the plan that shows the fault, and the
+plan was changed before the RTL was written. Cases are given at K = 3, the
+value of ``TRACKED_BEAMS`` as built, except where the fault only exists at the
+planned K = 4. Bench runs are named by their ``+test=`` argument, with the
+case they play where it is not their own.
 
 Findings on the plan
 --------------------
@@ -25,25 +27,27 @@ Findings on the plan
        real access completes at once with stale data. ``s_ahb_hresetn`` alone
        fails the same way from the other side.
      - high
-     - Either reset clears both halves of the handshake. The ``hclk`` side
-       answers ERROR while it sees the core in reset. The interface states
-       the outcome for an access caught at each step by each reset.
-     - ``rst_core``, ``rst_ahb``
+     - Either reset clears the handshake, and the ``hclk`` side answers ERROR
+       while it sees the core in reset. The interface states the outcome for
+       an access caught at each step by each reset, and the minimum reset
+       pulse widths under which this holds.
+     - ``rst_core`` (``merge_sets`` case), ``rst_ahb`` (``forget2`` case)
    * - R2
-     - A readout of port 31 reads entries 0 to 4 in one frame. Merges then
-       take every free slot for 32 frames, so entries 5 to 9 are read after
+     - A readout of port 31 reads entries 0 to 2 in one frame. Merges then
+       take every free slot for 32 frames, so entries 3 to 5 are read after
        the merge of port 31, in the new beam order, while ``cov_tuser``
        carries the old set.
      - high
      - The two free read slots of a frame go to one requester. A readout
-       reads all entries and the beam set in the same frame.
-     - ``readout_live``
+       reads all entries in the same frame and takes the beam set when the
+       frame is granted.
+     - ``readout_live``, ``stalls`` (``readout_live`` case)
    * - R3
-     - Old set {1, 10, 11, 12} and new set {10, 11, 12, 20} move old entry 7
-       in bank 2 to new entry 4 in bank 4. Read in the last free slot of a
-       frame, it had one cycle for the macro, the forwarding select, a 32-bit
-       subtract, a 12-way select and up to 112 um of wire before the first
-       write slot.
+     - Old set {1, 10, 11} and new set {10, 11, 20} move old entry 5 in bank 2
+       to new entry 3 in bank 0. Read in the last free slot of a frame, it had
+       one cycle for the macro, the forwarding select, a 32-bit subtract, the
+       re-index select and the wire across the channel before the first write
+       slot.
      - high
      - A merge reads in frame F, computes from registers in F+1 and writes in
        F+2. A new merge can still start in every frame.
@@ -59,21 +63,21 @@ Findings on the plan
        Only its copy for the core passes a synchronizer.
      - ``rst_ahb`` (write in the first cycle after release, read back)
    * - R5
-     - Sized from the synthesized area, the die is 100.6 x 140.8 um. A column
-       of five covariance macros is 140 um tall and leaves 0.8 um for halos
-       and margins.
+     - At the planned K = 4, sized from the synthesized area, the die is
+       100.6 x 140.8 um. A column of the five covariance macros is 140 um tall
+       and leaves 0.8 um for halos and margins.
      - high
      - No column holds more than four macros. Covariance banks 0 and 1 stand
-       mirrored against the power column and banks 2 to 4 stand across the
-       channel. The outline at RTL freeze comes from a placed run with scan
-       and repair in.
+       mirrored against the power column, and the others stand across the
+       channel (bank 2 alone at K = 3). The outline at RTL freeze comes from a
+       placed run with scan and repair in.
      - floorplan check in CI
    * - R6
      - The macro needs 55 ps of hold (typical view plus 10%) and 8 ps of
        uncertainty at FF, while an LVT scan flop gives 27 to 42 ps of
-       clock-to-output. About 700 macro inputs miss by 21 to 36 ps, which
-       would take 1,400 to 3,500 delay cells at the pin faces, some on the
-       accumulator loop.
+       clock-to-output. The 546 macro inputs of seven macros miss by 21 to
+       36 ps, which would take about 1,100 to 2,700 delay cells at the pin
+       faces, some on the accumulator loop.
      - medium
      - Each macro's clock pins are clocked about 40 ps ahead of the bank's
        flops. A pin that still needs repair gets its own copy of R1, so no
@@ -84,10 +88,15 @@ Findings on the plan
        frame and takes both free read slots, so ``cov_req_ready`` never
        rises.
      - medium
-     - A readout that has waited 64 frames with merges granted takes the next
-       frame. This replaced the alternating grants of the plan (case A
-       below). The merge queue holds 32 entries, one per port.
-     - ``hopend_burst``
+     - A readout that has lost 64 frames to merges takes the next frame that
+       it asks for. This replaced the alternating grants of the plan (case A
+       below). The merge queue holds 32 entries, one per port. The fix holds
+       only while the merges lag less than 20 frames. Each granted readout
+       adds a frame to the lag in this traffic, and after 20 readouts no
+       readout is granted until the traffic changes (interface, section
+       Waits).
+     - ``hopend_burst``, for two rounds of one-vector hops. No run builds the
+       lag of 20 frames, which takes at least 20 x 65 = 1,300 frames.
    * - R8
      - 813.8 - 25 - 239.8 - 25 - 10 leaves 514 ps, and the 5% data derate
        leaves about 490 ps of library delay for the loop, not 510. The port
@@ -99,9 +108,9 @@ Findings on the plan
      - placement record (loop and merge paths at SS with OCV)
    * - R9
      - I² + Q² of an 8-bit beam reaches 32,768, so two full-scale vectors
-       saturate a power word. With five saturated beams the tie-break keeps
-       beams 2, 5, 9 and 21 and drops beam 22 whatever its real strength, and
-       the seeds come from the saturated value.
+       saturate a power word. With four saturated beams the tie-break keeps
+       beams 2, 5 and 9 and drops beam 21 whatever its real strength, and the
+       seeds come from the saturated value.
      - medium
      - None in the architecture, because the formats are the requirement's.
        The specification places the binary point of the power beam with this
@@ -123,7 +132,8 @@ Findings on the plan
      - None to the rule, because the requirements let the architects choose
        K from three to five within ten macros. The choice uses placed counts,
        and the RTL, port widths, bank map and floorplan script follow K.
-     - first synthesis and placement record
+       K = 3 was chosen by this rule.
+     - run record of the first placement
 
 Findings from reading the plan
 ------------------------------
@@ -147,9 +157,11 @@ architecture and are fixed in the specification.
        merge of port 31 finishes about 64 frames after the first hop end,
        while its next vector is due 32 frames after its last.
      - high
-     - Merges have priority. A readout that has waited 64 frames with merges
-       granted takes the next frame.
-     - ``hopend_burst``
+     - Merges have priority. A readout counts the frames that it asked for
+       and lost to a merge, and after 64 it takes the next frame that it asks
+       for.
+     - ``hopend_burst``, ``readout_hold`` (``hopend_burst`` case with a
+       result beat held)
    * - B
      - ``s_ahb_hresetn`` may be asserted between ``hclk`` edges, since
        AHB-Lite makes only its release synchronous. The cleared request
@@ -158,8 +170,14 @@ architecture and are fixed in the specification.
      - high
      - Each side passes the synchronized toggle of the other side through two
        more flops, cleared by its own copy of the other reset, so the reset
-       copy always arrives first.
+       copy always arrives first. On the ``clk`` side the acknowledge toggle
+       is cleared by the core reset or the synchronized ``s_ahb_hresetn``,
+       and the two flops by the synchronized ``s_ahb_hresetn``. On the
+       ``hclk`` side the two flops are cleared by the synchronized ``rst_n``
+       only, because clearing them with ``s_ahb_hresetn`` as well would let a
+       read in the first cycle after that reset complete on the old
+       acknowledge and return stale data.
      - ``rst_ahb``, with the reset asserted between ``hclk`` edges. The race
        needs a synchronizer stage that resolves late, which neither the
        simulation nor static timing shows, so the fix rests on the flop count
-       above.
+       above and the minimum reset pulse widths of the interface.

@@ -9,7 +9,7 @@ core through a toggle handshake. Channel estimates enter on the west edge.
 Results and register accesses use the east edge, and the downlink bus crosses
 from the north edge to the south edge.
 
-Widths below are for ``TRACKED_BEAMS`` K = 4, with E = 10 covariance entries
+Widths below are for ``TRACKED_BEAMS`` K = 3, with E = 6 covariance entries
 per port. The data formats, the beam order and the arithmetic are those of
 the specification (SRS covariance assembler).
 
@@ -137,7 +137,7 @@ minimum is 0. Every port is modelled with a BUFx2_ASAP7_75t_L driver and a
      - 360
      - last beat of a result
    * - ``cov_tuser``
-     - 5K = 20
+     - 5K = 15
      - out
      - east
      - ``clk``
@@ -336,9 +336,9 @@ core cycle, the bit stays set. ``s_ahb_hresetn`` clears no register.
      - 7:0
      - BEAMS
      - RO
-     - K (0x04)
+     - K (0x03)
      - constant
-     - ``TRACKED_BEAMS``, so ID reads 0x5CA00104
+     - ``TRACKED_BEAMS``, so ID reads 0x5CA00103
    * - 0x004
      - CTRL
      - 0
@@ -391,8 +391,8 @@ are ignored. Every access reads or writes the whole word at
 
 In the data phase ``s_ahb_hreadyout`` stays low while the access crosses into
 the core and its acknowledge comes back. The wait states therefore depend on
-both clocks (see Latencies). Write data is taken from
-``s_ahb_hwdata`` in the first cycle of the data phase. Read data is valid on
+both clocks (see Latencies). Write data is taken from ``s_ahb_hwdata`` in the
+first cycle of the data phase. Read data is valid on
 ``s_ahb_hrdata`` in the cycle in which ``s_ahb_hreadyout`` rises. The next
 address phase can be taken in that same cycle.
 
@@ -433,9 +433,10 @@ frame.
 The hop interlock holds a port's next vector until the merge of its last hop
 has been written. Beat 0 of a vector whose port has a merge pending is
 accepted in phase 0 and held in the input slice. ``s_axis_srs_tready`` then
-stays low, in phase 0 as in the other phases, until the merge's writes have
-issued. Beat 1 is accepted in phase 1 of the following frame at the earliest.
-Every vector behind the held one waits at the source.
+stays low, in phase 0 as in the other phases, until the merge is done. The
+held beat moves on in phase 0 of the frame after the merge's write frame, and
+beat 1 is accepted in phase 1 of that frame. Every vector behind the held one
+waits at the source. The cycles are given under Latencies.
 
 Readout
 -------
@@ -446,7 +447,7 @@ when no result is in progress, the core is out of reset and INIT_DONE is set.
 It falls when a request is taken and rises again after the last beat of that
 result has been transferred, so one request is served at a time.
 
-A result is ceil(E/2) = 5 beats on ``cov_tdata``. Each entry is the 64-bit
+A result is ceil(E/2) = 3 beats on ``cov_tdata``. Each entry is the 64-bit
 covariance word {imaginary[31:0], real[31:0]} with 9 fraction bits, and entry
 (i,k) belongs to beams S[i] and S[k] of the set S.
 
@@ -463,27 +464,20 @@ covariance word {imaginary[31:0], real[31:0]} with 9 fraction bits, and entry
      - 0
    * - 1
      - entry 2, (2,2)
-     - entry 3, (3,3)
+     - entry 3, (0,1)
      - 0
    * - 2
-     - entry 4, (0,1)
-     - entry 5, (0,2)
-     - 0
-   * - 3
-     - entry 6, (0,3)
-     - entry 7, (1,2)
-     - 0
-   * - 4
-     - entry 8, (1,3)
-     - entry 9, (2,3)
+     - entry 4, (0,2)
+     - entry 5, (1,2)
      - 1
 
-``cov_tuser`` carries the beam set of the result, beam S[i] in bits
+``cov_tuser[14:0]`` carries the beam set of the result, beam S[i] in bits
 [5i+4:5i], in ascending order, and is the same on all beats of a result.
 
-The readout reads all entries of the port and its beam set in one frame, the
-granted frame, and holds them until they leave. ``cov_tready`` may be low for
-any time. The beat then waits, and nothing else in the block waits for it.
+The readout reads all entries of the port in one frame, takes the beam set
+when that frame is granted, and holds both until they leave. ``cov_tready``
+may be low for any time. The beat then waits, and nothing else in the block
+waits for it.
 While the core is in reset ``cov_tvalid`` is low, and a result in progress is
 dropped without ``cov_tlast``.
 
@@ -491,10 +485,10 @@ Downlink bus
 ------------
 
 ``dl_out_data``, ``dl_out_valid`` and ``dl_out_side`` equal ``dl_in_data``,
-``dl_in_valid`` and ``dl_in_side`` of two ``clk`` cycles earlier. The two register stages have no reset, so the bus keeps running
-through either reset. For the first two cycles after power-up the outputs are
-unknown. In shift mode the bus registers are on the scan chains and the
-outputs show chain data.
+``dl_in_valid`` and ``dl_in_side`` of two ``clk`` cycles earlier. The two
+register stages have no reset, so the bus keeps running through either reset.
+For the first two cycles after power-up the outputs are unknown. In shift mode
+the bus registers are on the scan chains and the outputs show chain data.
 
 Scan and test
 -------------
@@ -535,28 +529,30 @@ section Bank ports by phase), so they meet only where the table says.
    * - merge of p against live updates and merges of other ports
      - Different addresses. The order is free.
    * - readout of p against live updates of p
-     - A readout granted in frame G returns every vector of p whose
+     - A readout that reads in frame G returns every vector of p whose
        covariance updates issued in G or earlier and none that issued later.
-       It never returns part of a vector.
+       Without pauses these are the vectors whose beat 0 was accepted in
+       frame G-4 or earlier. It never returns part of a vector.
    * - readout of p against merges
      - A frame goes to one merge or one readout. The readout returns the
        entries and the beam set of the same state.
    * - readout of p while the merge of p is pending
-     - The readout waits until the merge's writes have issued. It never
-       returns the updates of a hop-last vector without its merge.
+     - The readout waits until the merge is done, and longer while the
+       source keeps p pending (see Waits). It never returns the updates of a
+       hop-last vector without its merge.
    * - vector of p while the merge of p is pending
      - It waits in the input slice, as described under SRS input.
    * - two readout requests
      - One request at a time, through ``cov_req_ready``.
    * - beam-set table
      - The set of p changes in the write frame of its merge. Vectors of p
-       after the merge use the new set. A readout takes the set of its
-       granted frame.
+       after the merge use the new set. A readout takes the set in force when
+       its frame is granted.
    * - CTRL write against merges
-     - A merge uses SHIFT2 as it is in its compute frame. A merge that
-       computes after the core has taken the write uses the new value, one
-       that computes before uses the old. While the access waits, the order
-       is free.
+     - A merge uses SHIFT2 as it is in phase 0 of its compute frame. A merge
+       that computes after the core has taken the write uses the new value,
+       and one that computes before uses the old. While the access waits, the
+       order is free.
    * - STATUS event against a clearing write
      - The bit stays set.
    * - STATUS read against an event
@@ -568,11 +564,19 @@ Resets
 ------
 
 ``rst_n`` is asynchronous at the pin. It reaches the core through a two-flop
-synchronizer in ``clk``, so ``clk`` must run while it is low. ``s_ahb_hresetn``
-may be asserted at any time, but its release is synchronous to ``hclk``, as
-AHB-Lite defines it. Either reset clears both halves of the register
-handshake, so no access is replayed after a reset and no write appears that
-the master did not make.
+synchronizer in ``clk``. ``s_ahb_hresetn`` may be asserted at any time, but
+its release is synchronous to ``hclk``, as AHB-Lite defines it. Either reset
+clears the register handshake, so no access is replayed after a reset and no
+write appears that the master did not make, provided the system meets these
+requirements:
+
+* ``rst_n`` is held low for at least 16 ``clk`` cycles, with ``clk`` and
+  ``hclk`` running.
+* ``s_ahb_hresetn`` is sampled low on at least two ``hclk`` edges, with
+  ``clk`` running.
+
+Shorter pulses can replay a held register access. The specification derives
+both widths under Registers and resets.
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +645,7 @@ are counted from the change of the pin, because the slave sees it through two
        gets ERROR. From the fourth edge on it is served. The third edge can
        go either way.
      - Sampled on the first ``hclk`` edge at which ``s_ahb_hresetn`` is high,
-       it is taken and served normally.
+       it is taken and served normally, with up to two more wait states.
 
 When both resets are asserted, each does its own part.
 
@@ -699,84 +703,114 @@ power and the power banks.
 Waits
 -----
 
-Frames are seen at the pins through ``s_axis_srs_tready``, which can be high
-for beat 0 only in phase 0. For any vector, Lc is the number of frames from
-the frame in which its beat 3 is accepted to the frame in which its
-covariance updates issue. Lc is fixed by the pipeline and is given in the
-table below. Let f be the frame in which beat 3 of a hop-last vector is
-accepted. The waits follow these rules.
+We count cycles from c0, the cycle in which beat 0 of a vector is accepted,
+which is always a cycle of phase 0, and frames from f, the frame that starts
+with c0. The rules assume a vector without a pause inside it. A pause moves
+every later step of that vector by the whole frames that it costs.
 
-1. A merge reads in a frame after its hop-last vector's covariance updates
-   have issued, so in frame f + Lc + 1 at the earliest. It computes in the
-   next frame and writes in the one after. The merge of the port is pending
-   until the end of that write frame.
-2. Merges start in the order of their hop ends, one per frame. A waiting
-   merge gets every frame except those taken by readouts that have waited 64
-   merge frames.
-3. A readout is granted in the first frame in which no merge waits and its
-   port has no merge pending. While it waits, it counts the frames in which
-   a merge is granted. After 64 of them it takes the first frame in which
-   its port has no merge pending, ahead of waiting merges. A readout granted
-   in frame G returns every vector of its port whose beat 3 was accepted in
-   frame G - Lc or earlier.
-4. When the next vector of a port follows its hop-last vector at once, beat 1
-   of the next vector is accepted in frame f + Lc + 4 at the earliest. The
-   input then loses Lc + 3 frames, and one more for each merge queued ahead
-   and each readout frame granted meanwhile.
-5. With port-interleaved traffic the next vector of a port comes 32 frames
-   after its last. It does not wait as long as its merge starts within
-   28 - Lc frames of the earliest frame of rule 1.
-6. With one-vector hops on 32 interleaved ports a merge waits in every frame.
-   Without readout requests the input keeps one vector per frame. With a
-   readout request always waiting, each readout waits 64 merge frames and
-   then takes the next frame in which its port has no merge pending, which
-   delays the merge queue by one frame. Once that delay exceeds 28 - Lc
-   frames, the input carries 64 vectors in 65 frames.
-7. While hops average two vectors or more, merges need at most every second
-   frame, and the input keeps one vector per frame at any readout load. A
-   burst of 32 hop ends in 32 frames is merged at one per frame and is
-   delayed by at most one readout frame, so the input does not wait while Lc
-   is at most 27.
+1. A hop-last vector of port p makes p's merge pending from the end of c0.
+   The selector pushes the merge into the queue at c0 + 31.
+2. The owner of a frame's read slots is decided in phase 2 of the frame
+   before it. A merge can take the frame when it is at the head of the queue,
+   its push came at least three cycles before the decision and the
+   covariance updates of its hop-last vector have issued.
+3. A merge reads in frame F, computes in F + 1 and writes in F + 2. In phase
+   2 of F + 2 it switches p's beam set and ends p's pending merge. With no
+   merge queued ahead, F is f + 9 and the next vector of p enters the
+   pipeline in frame f + 12.
+4. Merges start in the order of their hop ends, one per frame. A waiting
+   merge gets every frame except those taken by readouts that have aged out.
+5. A readout asks for a frame only when its port had no merge pending in the
+   cycle before the decision. It is granted when it asks and no merge can
+   take the frame. While it waits it counts the frames that it asked for and
+   lost to a merge, and after 64 of them it takes the next frame that it asks
+   for, ahead of the merges.
+6. With port-interleaved traffic the next vector of a port comes in frame
+   f + 32. It does not wait as long as its merge reads by frame f + 29, which
+   allows 20 frames of delay behind other merges and readouts.
+7. While hops average two vectors or more, the input keeps one vector per
+   frame at any readout load. The specification derives this under
+   Throughput.
+
+Special cases
+~~~~~~~~~~~~~
+
+* A port whose next hop follows at once. The next vector's beat 0 is taken
+  into the hold register at c0 + 4 and enters the pipeline at c0 + 48, so
+  the input loses 11 frames, and one more for each merge queued ahead and
+  each readout frame granted meanwhile.
+* A readout of a port that the source keeps pending. The pending merge of p
+  ends in phase 2 of its write frame and starts again in phase 0 of the next
+  frame if a hop-last vector of p is accepted or released from the hold
+  register there. A readout of p can be granted only if no hop-last vector of
+  p starts in that frame. A source that sends one-vector hops of p back to
+  back always has beat 0 of the next vector held at that point, so a readout
+  of p waits until the source pauses. The pause must leave frame f + 12 of
+  p's last vector free, which means offering no vector of p for 48 cycles
+  after its beat 3.
+* One-vector hops on all 32 ports with a readout request always waiting.
+  Merges take every frame. Each readout that ages out delays the merge queue
+  by one frame for good. After 20 such readouts every port's next vector
+  arrives in the frame after its merge's write frame, so every port is
+  pending at every decision and no further readout is granted while the
+  traffic lasts. The input keeps one vector per frame.
 
 Latencies
 ~~~~~~~~~
 
-**To be measured.** The cycle counts below are added once the RTL is
-measured in the bench. Until then the frame rules above bind, and the empty
-column gives no figure.
+The cycles below are those of the RTL at the nominal clocks. Cycle numbers
+count from c0 as defined under Waits. For ``rst_n`` we count the rising
+``clk`` edges after the pin changes, and a port transfers at an edge where
+its valid and ready are both high.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 15 25
+   :widths: 62 38
 
-   * - latency
-     - unit
-     - value
-   * - Lc, from beat 3 of a vector to its covariance updates
-     - frames
-     -
-   * - hop-last beat 3 to beat 1 of the next vector of that port, no merge
-       waiting (rule 4)
-     - frames
-     -
-   * - readout request taken to the granted frame, no merge waiting
-     - cycles
-     -
-   * - granted frame to the first ``cov_tvalid``
-     - cycles
-     -
+   * - event
+     - cycle or latency
+   * - beat k at the row DFT
+     - c0 + k + 1
+   * - power updates of beam group g issue
+     - c0 + 11 + g
+   * - covariance updates of entries 0 to NB-1 issue
+     - c0 + 16 (phase 0)
+   * - covariance updates of entries NB to E-1 issue
+     - c0 + 18 (phase 2)
+   * - selector pushes the merge of a hop-last vector
+     - c0 + 31
+   * - merge slot decision with no merge queued ahead
+     - c0 + 34 (phase 2 of frame f + 8)
+   * - merge reads issue
+     - c0 + 37 and c0 + 39 (phases 1 and 3 of frame f + 9)
+   * - merge writes issue
+     - c0 + 45 and c0 + 47 (phases 1 and 3 of frame f + 11)
+   * - beam set switched and pending merge ended
+     - at the end of c0 + 46 (phase 2 of frame f + 11)
+   * - next vector of the port enters the pipeline
+     - beat 0 at c0 + 48, beat 1 accepted at c0 + 49
+   * - readout request accepted to the first ``cov_tvalid``, no merge ready
+     - 9, 12, 11 or 10 cycles for acceptance in phase 0, 1, 2 or 3
+   * - each frame that a readout loses to a merge
+     - 4 more cycles, at most 64 frames, plus the frames with its port
+       pending
    * - last result beat to ``cov_req_ready`` high
-     - cycles
-     -
-   * - AHB write, address phase to ``s_ahb_hreadyout`` high
-     - ``hclk`` cycles
-     -
-   * - AHB read, address phase to ``s_ahb_hreadyout`` high
-     - ``hclk`` cycles
-     -
-   * - ``rst_n`` low to ``s_axis_srs_tready`` and ``cov_req_ready`` low
-     - ``clk`` cycles
-     -
-   * - ``rst_n`` high to INIT_DONE and the first ``s_axis_srs_tready``
-     - ``clk`` cycles
-     -
+     - 1 cycle
+   * - AHB-Lite access, address phase edge to the edge with
+       ``s_ahb_hreadyout`` high
+     - 8 ``hclk`` cycles (7 wait states)
+   * - first access after ``s_ahb_hresetn``
+     - 8 to 10 ``hclk`` cycles
+   * - ``rst_n`` low, last edge at which the SRS and readout request ports
+       can transfer
+     - third ``clk`` edge
+   * - ``rst_n`` high, INIT_DONE set (two synchronizer edges and the
+       64-cycle sweep)
+     - 66th ``clk`` edge
+   * - ``rst_n`` high, first edge at which a readout request can transfer
+     - 68th ``clk`` edge
+   * - ``rst_n`` high, first edge at which an SRS beat can transfer
+     - 71st ``clk`` edge, the first phase 0 after INIT_DONE
+
+The AHB-Lite figures hold when every synchronizer resolves in one cycle. One
+that resolves late adds a cycle of its clock.

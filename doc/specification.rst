@@ -9,10 +9,9 @@ each of 32 SRS ports and keeps, for every port, the covariance of its
 carrier. A 265-wire downlink antenna bus passes through the block with exactly
 two cycles of latency.
 
-The ports and registers, and the outcome wherever two requests meet, are given
-in the SRS covariance assembler interface. The requirements are those of the
-Omura-SCA statement of work. The review findings and the tests that cover them
-are listed in the SRS covariance assembler design review.
+The ports, the registers, the latencies and the outcome wherever two requests
+meet are specified in the SRS covariance assembler interface. The requirements
+are those of the Omura-SCA statement of work.
 
 Parameters
 ----------
@@ -24,13 +23,13 @@ Parameters
      - value
      - meaning
    * - ``TRACKED_BEAMS`` (K)
-     - 4
-     - beams tracked per port
+     - 3
+     - beams tracked per port, chosen as described under Sizing
    * - E
-     - K(K+1)/2 = 10
+     - K(K+1)/2 = 6
      - covariance entries per port
    * - ``COV_BANKS`` (NB)
-     - ceil(E/2) = 5
+     - ceil(E/2) = 3
      - covariance banks
    * - ``SCAN_CHAINS``
      - 8
@@ -187,7 +186,7 @@ previous hop end, or with any vector tagged hop_first.
 
 A beam saturates once its mean power over the hop exceeds 65535/N for a hop of
 N vectors. For N = 1024 that is a mean power of 64, a mean power-beam magnitude
-of 8 (a product-beam magnitude of 128, about -24 dB below full scale of the
+of 8 (a product-beam magnitude of 128, about 24 dB below the full scale of the
 product beam). Saturated beams then rank by the tie-break below.
 
 Hop end and beam selection
@@ -200,14 +199,16 @@ lower beam index, which is the same as ranking by the key
 ``{power[15:0], 31 - b}``. The new beam set is kept in ascending beam order,
 with the selected beams' hop powers.
 
-Every port starts from reset with the beam set {0, 1, ..., K-1}.
+Every port starts from reset with the beam set {0, 1, ..., K-1}, which is
+{0, 1, 2} at K = 3.
 
 Covariance
 ----------
 
 For the port's current beam set S (ascending) the vector gives the E entries
-``C(i,k) = b_S[i] * conj(b_S[k])`` of the product beams, i <= k. Entry numbers
-are the diagonals first, then the upper triangle row by row:
+``C(i,k) = b_S[i] * conj(b_S[k])`` of the product beams, i <= k. Entries are
+numbered with the diagonals first, then the upper triangle row by row. At
+K = 3 the numbering and the bank map below give:
 
 .. list-table::
    :header-rows: 1
@@ -219,21 +220,20 @@ are the diagonals first, then the upper triangle row by row:
      - 3
      - 4
      - 5
-     - 6
-     - 7
-     - 8
-     - 9
    * - (i,k)
      - (0,0)
      - (1,1)
      - (2,2)
-     - (3,3)
      - (0,1)
      - (0,2)
-     - (0,3)
      - (1,2)
-     - (1,3)
-     - (2,3)
+   * - bank, address
+     - 0, 2p
+     - 1, 2p
+     - 2, 2p
+     - 0, 2p+1
+     - 1, 2p+1
+     - 2, 2p+1
 
 With ``b_i = ai + j*bi`` and ``b_k = ak + j*bk``, the product is rounded part by
 part to 20 bits:
@@ -286,14 +286,17 @@ as usual.
 Accumulator bank
 ----------------
 
-Each of the nine banks (``u_pwr_bank_0`` to ``_3``, ``u_cov_bank_0`` to
-``_4``) is a read-modify-write pipeline around one 1R1W 64x64 macro
-(``fakeregfile_64x64`` behind ``sca_ram_64x64``). The macro registers its read
-address on the clock edge and returns data after it. An update issued in cycle
-t drives the read address in t; in t+1 the read data passes a three-way
-forwarding select and the adder, and the sum is captured in R1; R1 drives the
-write pins in t+2 and the write lands at the end of t+2. R2 holds the previous
-R1.
+Each of the seven banks (``u_pwr_bank[0]`` to ``[3]`` and ``u_cov_bank[0]``
+to ``[2]``, each holding ``u_bank``) is a read-modify-write pipeline around
+one 1R1W 64x64 macro (``fakeregfile_64x64`` behind ``sca_ram_64x64``). A
+request is registered in the bank first, so that the SRAM pins are driven only
+from registers, and issues to the macro in the next cycle.
+
+The macro registers its read address on the clock edge and returns data after
+it. An update issued in cycle t drives the read address in t. In t+1 the read
+data passes a three-way forwarding select and the adder, and the sum is
+captured in R1. R1 drives the write pins in t+2, and the write lands at the
+end of t+2. R2 holds the previous R1.
 
 A read issued in cycle t of an address that an update issued in t-1 also
 addresses takes R1, and one issued in t-2 takes R2. Otherwise it takes the
@@ -302,9 +305,8 @@ address is undefined and is never used. The select is registered in t from
 address compares. Every read, whether live, merge or readout, passes the same
 select, so it sees every update issued before it.
 
-An update either adds its operand (power: four 16-bit unsigned saturating
-lanes; covariance: two 32-bit lanes) or writes it. The SRAM pins are driven
-only from registers.
+An update either adds its operand or writes it. Power banks add in four 16-bit
+unsigned saturating lanes and covariance banks in two 32-bit wrapping lanes.
 
 Bank ports by phase
 -------------------
@@ -341,42 +343,54 @@ Merge and readout scheduling
 ----------------------------
 
 The two free read slots of a frame (phases 1 and 3) are granted as one unit,
-to one merge or one readout, never split. A merge runs over three frames:
+to one merge or one readout, never split. The owner of a frame is decided in
+phase 2 of the frame before it. A merge runs over three frames:
 
 * frame F: read the E entries in the free read slots and register them
 * frame F+1: forget, re-index and seed, from registers
-* frame F+2: write the E new entries as updates in the free phases, update the
-  beam-set table and clear the port's merge-pending flag
+* frame F+2: write the E new entries as write-mode updates in phases 1 and 3,
+  and in phase 2 switch the port's beam set and clear its merge-pending flag
 
 Reads and writes use separate macro ports, so a merge can start in every frame.
-A merge starts only after the covariance updates of its hop-last vector have
-issued. Merges wait in a queue of 32 entries, one per port at most.
+Merges wait in a queue of 32 entries, one per port at most, and start in the
+order of their hop ends. The selector pushes a merge into the queue once it
+has ranked the hop's power. The merge at the head of the queue can take a
+frame only when its push and the covariance updates of its hop-last vector
+are far enough ahead of the decision. The interface gives the cycles under
+Latencies.
 
-Merges have priority over readouts. A readout that has waited 64 frames with a
-merge granted in each of them takes the next frame. So a readout waits at most
-64 frames behind merges, and merges are never delayed by more than one frame in
-65.
+Merges have priority over readouts. A waiting readout counts the frames that
+it asked for and lost to a merge. After 64 such frames it takes the next frame
+that it asks for, ahead of any merge. A readout asks only while its port has
+no merge pending. Readouts therefore lose at most 64 frames to merges, and
+merges lose at most one frame in 65 to readouts.
 
-A readout of port p reads entries 0 to NB-1 in phase 1 and NB to E-1 in
-phase 3 of its granted frame, and samples p's beam set in that frame, so it
-returns whole vectors and one beam set.
+A readout of port p reads entries 0 to NB-1 in phase 1 and NB to E-1 in phase
+3 of its frame, and takes p's beam set when the frame is granted. It returns
+whole vectors and the beam set that belongs to them.
 
 Hop interlock
 -------------
 
 Port p's merge is pending from the acceptance of beat 0 of its hop-last vector
-until the merge's writes issue. A vector of p whose merge is pending waits in
-the input slice (``s_axis_srs_tready`` stays low in phase 0) and so does every
-vector behind it. A readout request for p whose merge is pending waits too.
+until phase 2 of the merge's write frame. While it is pending:
+
+* Beat 0 of the next vector of p is accepted in phase 0 into a hold register of
+  the input slice, and ``s_axis_srs_tready`` then stays low. Every vector
+  behind it waits at the source. The held beat moves on in phase 0 of the frame
+  after the merge's writes, and beat 1 can be accepted in the next cycle.
+* A readout request for p waits. The frames in which it waits for this reason
+  do not count towards its 64.
 
 Readout
 -------
 
 ``cov_req_valid`` and ``cov_req_port`` ask for one port's covariance. The
-result leaves on ``cov_tdata[127:0]`` as ceil(E/2) = 5 beats, beat k holding
-entry 2k in bits [63:0] and entry 2k+1 in bits [127:64] (zero where E is odd).
-``cov_tuser[5K-1:0]`` holds the beam set, beam S[i] in bits [5i+4:5i], on every
-beat, and ``cov_tlast`` marks the last beat. One request is served at a time.
+result leaves on ``cov_tdata[127:0]`` as ceil(E/2) beats, three at K = 3. Beat
+k holds entry 2k in bits [63:0] and entry 2k+1 in bits [127:64]. When E is
+odd, bits [127:64] of the last beat are zero. ``cov_tuser[5K-1:0]`` holds the beam set, beam S[i] in
+bits [5i+4:5i], on every beat, and ``cov_tlast`` marks the last beat. One
+request is served at a time.
 
 Throughput
 ----------
@@ -386,59 +400,108 @@ The input takes one vector per frame, which is four cycles per vector or
 interlock can hold it.
 
 A merge holds the input only when the next vector of its port arrives before
-the merge has written. We count from frame f, in which beat 3 of the hop-last
-vector is accepted. Its covariance updates issue Lc frames later, where Lc is
-the fixed latency of the pipeline, so the merge reads in frame f + Lc + 1 at
-the earliest and writes two frames later. The next vector of the port can
-then continue in frame f + Lc + 4. With port-interleaved traffic that vector
-comes in frame f + 32, so the merge may start up to 28 - Lc frames late
-before the input waits.
+the merge has written. We count frames from f, the frame in which beat 0 of a
+hop-last vector is accepted. With no merge queued ahead, the merge reads in
+frame f + 9 and writes in frame f + 11, and the next vector of the port enters
+the pipeline in frame f + 12 (interface, section Latencies). With
+port-interleaved traffic that vector comes in frame f + 32, so a merge may
+start up to 20 frames late before the input waits.
 
-Merges have priority, so while they wait they get at least 64 of every 65
-frames. When hops average two vectors or more, hop ends come at most every
-second frame on average and the merge queue drains between bursts. The
-worst burst is every port ending a hop in the same round. It brings 32
-merges in 32 frames, they are served at one per frame, and a readout that
-ages out during the burst delays the last of them by one frame. The input
-therefore keeps one vector per frame at any readout load while Lc is at most
-27 frames.
+A merge needs one frame. When hops average two vectors or more, hop ends come
+at most every second frame on average and the merge queue drains between
+bursts. The worst burst is every port ending a hop in the same round. It
+brings 32 merges in 32 frames, which are served at one per frame as they
+arrive. A readout that ages out during the burst delays the merges behind it
+by one frame, well inside the 20 frames. The input therefore keeps one vector
+per frame at any readout load while hops average two vectors or more.
 
-Two cases do wait, and the interface gives their rules in section Waits:
+We give merges priority because alternating grants would halve the merge rate
+whenever a readout waits. The burst above would then finish the merge of port
+31 about 64 frames after the first hop end, while its next vector is due 32
+frames after its last.
 
-- A port whose next hop follows at once loses Lc + 3 frames at the input for
-  its own merge.
-- One-vector hops on all ports end a hop in every frame. With a readout
-  request always waiting, each readout costs the merge queue one frame, and
-  once the queue falls more than 28 - Lc frames behind, the input carries 64
-  vectors in 65 frames.
+Three patterns of traffic cause waits, and the interface gives their rules
+under Waits:
 
-A readout waits at most 64 frames behind merges, plus the time for its own
-port's pending merge. With grants alternating between merges and readouts
-instead, a readout waiting at every hop end would halve the merge rate. The
-burst above would then finish the merge of port 31 about 64 frames after the
-first hop end, while its next vector is due 32 frames after its last. That is
-why merges have priority.
+* A port whose next hop follows at once loses 11 frames at the input, because
+  its next vector enters in frame f + 12 instead of f + 1.
+* One-vector hops on all 32 ports end a hop in every frame, so merges take
+  every frame. Each readout that ages out puts the merge queue one frame
+  further behind, and the queue never catches up while this traffic lasts.
+  After 20 such readouts every port's next vector arrives in the frame after
+  its merge's writes. Every port is then pending at every decision, and no
+  further readout is granted until the traffic changes. The input keeps one
+  vector per frame throughout.
+* One-vector hops of a single port, back to back, keep that port pending
+  almost all the time. A readout of that port waits until the source pauses.
 
 Registers and resets
 --------------------
 
 The registers live in the core domain and are reached from the 32-bit
 AHB-Lite port on ``hclk`` through a toggle handshake. The interface gives the
-map and the outcome of each access, in sections Registers and Resets.
+map and the outcome of each access under Registers and Resets.
 
 * ``rst_n`` is asserted asynchronously and released through ``sca_sync`` in
-  the core domain, then used synchronously. The clock must run while it is
-  asserted. It resets the core, the banks (by an initialization sweep that
-  writes zero to all 64 words of every bank), the beam-set table and the
-  configuration.
+  the core domain, then used synchronously. It resets the core, the banks (by
+  an initialization sweep that writes zero to all 64 words of every bank), the
+  beam-set table and the configuration.
 * ``s_ahb_hresetn`` is synchronous to ``hclk`` for its release and drives the
-  ``hclk`` registers directly. Its assertion may be asynchronous. It resets the
-  AHB interface and both halves of the handshake. The configuration is kept.
-* Both halves of the handshake are reset by either reset. Each side passes the
-  other side's toggle through a two-flop synchronizer and two further flops
-  that its own copy of the other reset clears, so that the reset copy always
-  arrives before a toggle that the reset itself moved.
+  ``hclk`` registers directly. Its assertion may be asynchronous. It resets
+  the AHB-Lite slave and the handshake, and the configuration is kept.
 * The bus pipeline has no reset.
+
+Each side of the handshake passes the other side's toggle through a two-flop
+synchronizer and two more flops. The two flops are cleared by the side's own
+copy of the other reset, which always arrives before a toggle that this reset
+has moved. The flops of the handshake are cleared as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - flops
+     - domain
+     - cleared by
+   * - request toggle
+     - ``hclk``
+     - ``s_ahb_hresetn`` or the ``hclk`` copy of ``rst_n``
+   * - two flops after the acknowledge synchronizer
+     - ``hclk``
+     - the ``hclk`` copy of ``rst_n``
+   * - acknowledge toggle
+     - ``clk``
+     - the core reset or the ``clk`` copy of ``s_ahb_hresetn``
+   * - two flops after the request synchronizer
+     - ``clk``
+     - the ``clk`` copy of ``s_ahb_hresetn``
+
+The acknowledge flops on the ``hclk`` side keep running through
+``s_ahb_hresetn`` on purpose. If that reset cleared them, a read in the first
+cycle after it could complete on the old acknowledge and return stale data.
+Left running, the old acknowledge reads as busy until the cleared toggle of
+the ``clk`` side arrives, which adds up to two wait states to the first access
+after the reset.
+
+Each reset must last long enough for the other side to see it. The core reset
+must also outlast the crossing of the cleared request toggle, because it does
+not clear the two flops behind the request synchronizer. This sets the minimum
+pulse widths that the interface requires under Resets:
+
+* ``rst_n``. The ``hclk`` copy of the core reset clears the request toggle
+  within three ``hclk`` edges of the pin (7.5 ns), and the cleared toggle
+  reaches the last of the two flops within four ``clk`` edges (3.3 ns). The
+  10.8 ns are 13.2 ``clk`` cycles, of which the two-flop release of the core
+  reset covers two. A pulse of 16 cycles leaves 4.8 cycles (3.9 ns), enough
+  for one synchronizer on each side to resolve a cycle late. A shorter pulse
+  can let the core serve the last register access again after its reset.
+* ``s_ahb_hresetn``. Sampled low on two ``hclk`` edges, the pulse lasts at
+  least one ``hclk`` period, three ``clk`` cycles, so the ``clk`` synchronizer
+  always sees it. A pulse that covers one edge only can be shorter than a
+  ``clk`` cycle. The ``hclk`` side then clears its request toggle while the
+  ``clk`` side misses the reset and serves the held access again.
+
+Both clocks must run while either reset is asserted.
 
 Downlink bus
 ------------
@@ -491,12 +554,16 @@ and let the architects choose K from three to five within ten macros.
      - 8
      - 25
 
-K = 5 needs twelve macros, so it is out of range. K is set once, after the
-first synthesis and placement, to the value whose placed-cell count comes
-nearest 50,000. The run record of that placement gives the counts for K = 3
-and K = 4 and the choice. The RTL, the port widths, the bank map, the ID
-register and the floorplan script all follow K, so a choice of 3 changes no
-hand-written number.
+K = 5 needs twelve macros and is out of range. K is set once, after the first
+synthesis and placement, to the value whose placed-cell count comes nearest
+50,000. By this rule K is 3. The RTL, the port widths, the bank map, the ID
+register and the floorplan script follow the parameter of ``sca``. The
+overflow bound and the number formats do not depend on K.
+
+Sizing record
+~~~~~~~~~~~~~
+
+The placed-cell counts of both runs are given in the run record of the first placement.
 
 Floorplan
 ---------
@@ -516,16 +583,16 @@ rule is:
 - die height = 1.4 x die width
 - a core margin of 1 um on each side, which keeps the rows clear of the pins
 
-With about 50,000 placed cells of roughly 0.14 um² (7,000 um²) and nine
-macros of 8.36 x 28 um (2,107 um²), the core is 17,183 um². The die is then
-112.5 x 157.5 um, with a core of 110.5 x 155.5 um. The outline is fixed at
+With about 50,000 placed cells of roughly 0.14 um² (7,000 um²) and seven
+macros of 8.36 x 28 um (1,639 um²), the core is 16,299 um². The die is then
+109.6 x 153.5 um, with a core of 107.6 x 151.5 um. The outline is fixed at
 RTL freeze by the same rule, from a placed run with scan and repair in.
 
 Macro columns
 ~~~~~~~~~~~~~
 
 No column holds more than four macros, so the tallest is 112 um and leaves
-43.5 um of the core height at the nominal size. The macros of a column abut,
+39.5 um of the core height at the nominal size. The macros of a column abut,
 so there is no gap to block. Each column is centred on the middle of the core
 height, with its banks in ascending order from the south.
 
@@ -537,15 +604,15 @@ height, with its banks in ascending order from the south.
      - orientation
      - pins face
    * - power
-     - ``u_pwr_bank_0`` to ``_3``
+     - ``u_pwr_bank[0]`` to ``[3]``
      - R0
      - west, to the power update logic
    * - covariance A
-     - ``u_cov_bank_0`` and ``_1``
+     - ``u_cov_bank[0]`` and ``[1]``
      - MY
      - east, into the channel
    * - covariance B
-     - ``u_cov_bank_2`` to ``_4``
+     - ``u_cov_bank[2]``
      - R0
      - west, into the channel
 
@@ -557,9 +624,9 @@ Regions
 ~~~~~~~
 
 Across the core the three columns take 25.08 um and their four halos 4 um,
-which leaves 81.4 um for logic. The east region needs at least 14 um, because
+which leaves 78.5 um for logic. The east region needs at least 14 um, because
 no row segment may be shorter and because the bus pins need 14.5 um of the
-north and south edges above it. The other 67.4 um are split between the west
+north and south edges above it. The other 64.5 um are split between the west
 region and the channel in the ratio of their estimated logic, 38 to 26.
 
 .. list-table::
@@ -570,21 +637,21 @@ region and the channel in the ratio of their estimated logic, 38 to 26.
      - x in the core (um)
      - contents
    * - west
-     - 0 to 40.0
+     - 0 to 38.3
      - input slice at the pins, row and column DFT, squarers, beam buffer,
        power update logic, selector and beam-set table
    * - power column, column A
-     - 41.0 to 57.72
-     - six banks
+     - 39.3 to 56.0
+     - four power banks and covariance banks 0 and 1
    * - channel
-     - 58.72 to 86.1
+     - 57.0 to 83.3
      - product unit and merge in the middle, covariance update logic
        against the pins of both covariance columns
    * - column B
-     - 87.1 to 95.46
-     - three covariance banks
+     - 84.3 to 92.6
+     - covariance bank 2
    * - east
-     - 96.46 to 110.5
+     - 93.6 to 107.6
      - readout, registers and synchronizers, bus pipeline
 
 The x positions are those of the nominal die. At the final die the same rule
@@ -614,8 +681,8 @@ pair, an edge takes 1/0.096 + 1/0.128 = 18.2 pins per um.
      - 14.7
    * - east
      - ``cov_*``, ``s_ahb_*``, ``hclk``
-     - 246
-     - 13.5
+     - 241
+     - 13.2
    * - north
      - ``dl_in_*``, over the east region
      - 265
@@ -649,7 +716,7 @@ straps and needs 265 of the about 580 tracks there.
 
 Static IR drop is at most 3% per rail, seen from the M9 pins at the typical
 corner, which is 21 mV at 0.7 V. The power is that of the workload run, with
-2 mW added to each macro on top of its Liberty power (18 mW for the nine). The
+2 mW added to each macro on top of its Liberty power (14 mW for the seven). The
 3% is the share of the block. The drop of the chip's grid down to the M9 pins
 adds to it and is budgeted at the chip level.
 
@@ -661,7 +728,7 @@ the whole die, because the registers on port paths sit at all four edges and
 must arrive within 40 ps of the mean arrival, which is 5% of the period. The
 clock gates of ``sca_clock_gate`` are part of this tree.
 
-The clock pins of the nine macros (``rclk`` and ``wclk``) are left off the
+The clock pins of the seven macros (``rclk`` and ``wclk``) are left off the
 tree while it is built. They are then tied to a point of the tree about 40 ps
 ahead of the mean arrival at their bank's flops. The reason is hold at the
 macro inputs at FF. The macro needs 50 ps of hold plus 10% for its typical
@@ -775,16 +842,16 @@ stay at most 25% of all cells.
 Verification
 ------------
 
-The Python reference model is bit-exact to the RTL and comes before it.
-The self-checking testbench is written from this specification and the
-interface by someone other than the RTL's author. It reads case files from
-the model's generator, compares each result with the model and checks the
-rules of the interface. Each run is selected by ``+test=NAME``, and the ten
-runs together must take less than 40 s.
+The Python reference model is bit-exact to the RTL and comes before it. The
+self-checking testbench is written from this specification and the interface,
+independently of the RTL. It reads case files from the model's generator,
+compares each result with the model and checks the rules of the interface.
+A run is selected by ``+test=NAME``, a few take a case file or load settings
+as further arguments, and the twelve runs together must take less than 40 s.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 30 70
 
    * - run
      - shows
@@ -797,32 +864,44 @@ runs together must take less than 40 s.
        beams that move, new beams that are seeded) and a hop whose strongest
        beams lie in polarization 1.
    * - ``saturation``
-     - A hop with several saturated beams, ranked by the tie-break and
-       seeded from 65535, and beam values that saturate in rounding.
-   * - ``backtoback``
-     - A port whose next hop follows at once, with the wait of the interface
-       and exact results.
-   * - ``readout_live``
+     - Hops with several saturated beams, ranked by the tie-break and seeded
+       from 65535, and beam values that saturate in rounding.
+   * - ``backtoback +backpressure=20``
+     - Ports whose next hop follows at once, with exact results, and
+       ``cov_tready`` low in 20% of cycles.
+   * - ``readout_live +backpressure=25``
      - Readouts against live traffic and merges, each equal to an admissible
-       state of the port with its beam set, under ``cov_tready``
-       backpressure.
+       state of the port with its beam set, and ``cov_tready`` low in 25% of
+       cycles.
    * - ``hopend_burst``
-     - One-vector hops on all ports under continuous readout requests, and
-       bursts of 32 hop ends, against the readout bound and the input rate.
+     - Rounds of 32 hop ends, with one-vector hops in the first and last
+       rounds and a readout request behind every vector. It prints
+       ``FIGURE burst_cycles_per_vector``, which must be at most 4.0.
    * - ``proto``
      - ``tlast`` on a wrong beat, tags that change inside a vector, pauses
-       inside a vector, hop_last without hop_first and hop_first in the
-       middle of a hop, with STATUS and its clearing.
+       inside a vector, hop_last without hop_first, hop_first in the middle
+       of a hop and a hop of 1,100 vectors, with STATUS and its clearing, the
+       register map and pipelined AHB-Lite transfers.
    * - ``forget2``
      - Merges with SHIFT2 set, and a change of SHIFT2 between hops.
-   * - ``rst_core``
-     - ``rst_n`` alone in mid-traffic, with AHB-Lite accesses at each step,
-       an access in the first cycle after release, the sweep, and the bus
-       running through.
-   * - ``rst_ahb``
-     - ``s_ahb_hresetn`` alone in mid-traffic and asserted between ``hclk``
-       edges, with accesses at each step, a write in the first cycle after
-       release read back, and the core and CTRL kept.
+   * - ``rst_core +case=merge_sets``
+     - ``rst_n`` alone in mid-traffic, four times, with AHB-Lite accesses at
+       each step of the handshake and during the reset, an access on the first
+       ``hclk`` edge after release, the sweep, the bus running through, and
+       the ``merge_sets`` case after the last release.
+   * - ``rst_ahb +case=forget2``
+     - ``s_ahb_hresetn`` alone, asserted between ``hclk`` edges, with an
+       access in flight, a transfer in the first cycle after release and CTRL
+       read back, three times before and four times during the ``forget2``
+       case.
+   * - ``stalls +case=readout_live +gaps=20 +backpressure=60``
+     - The ``readout_live`` case with idle cycles from the source before 20%
+       of the beats and ``cov_tready`` low in 60% of cycles.
+   * - ``readout_hold +case=hopend_burst``
+     - The ``hopend_burst`` case with the first result beat held for 1,500
+       cycles by ``cov_tready``. It prints ``FIGURE hold_cycles_per_vector``,
+       which must be at most 4.0, since a held result must not stop the
+       input.
 
 Project scripts cover what the sign-off command does not measure:
 
@@ -832,7 +911,7 @@ Project scripts cover what the sign-off command does not measure:
   unknown after reset (the bus outputs have no reset and become known two
   cycles after their inputs)
 - bus latency on the final netlist, exactly two cycles
-- per-bank loop slack, the worst slack of each of the nine accumulator loops
+- per-bank loop slack, the worst slack of each of the seven accumulator loops
   at SS with OCV, with the SLVT cells on those paths
 - SLVT share, at most 25% of cells
 - utilization of the placed design against 53%
