@@ -88,15 +88,16 @@ Findings on the plan
        frame and takes both free read slots, so ``cov_req_ready`` never
        rises.
      - medium
-     - A readout that has lost 64 frames to merges takes the next frame that
-       it asks for. This replaced the alternating grants of the plan (case A
-       below). The merge queue holds 32 entries, one per port. The fix holds
-       only while the merges lag less than 20 frames. Each granted readout
-       adds a frame to the lag in this traffic, and after 20 readouts no
-       readout is granted until the traffic changes (interface, section
-       Waits).
-     - ``hopend_burst``, for two rounds of one-vector hops. No run builds the
-       lag of 20 frames, which takes at least 20 x 65 = 1,300 frames.
+     - A readout counts every frame that it loses, up to 64, and from then on
+       takes the next frame in which its port is free, sampled in phase 3.
+       This replaced the alternating grants of the plan (case A below). The
+       merge queue holds 32 entries, one per port. An earlier version counted
+       only frames in which the readout asked and sampled its port too late,
+       and starved readouts once the merges lagged 20 frames.
+     - ``hopend_burst`` second section: 2,560 vectors of one-vector hops on
+       all ports with a request always waiting, every first result beat
+       within 416 cycles of acceptance. The earlier version fails it
+       (readout 24 over the limit at cycle 6184).
    * - R8
      - 813.8 - 25 - 239.8 - 25 - 10 leaves 514 ps, and the 5% data derate
        leaves about 490 ps of library delay for the loop, not 510. The port
@@ -157,9 +158,8 @@ architecture and are fixed in the specification.
        merge of port 31 finishes about 64 frames after the first hop end,
        while its next vector is due 32 frames after its last.
      - high
-     - Merges have priority. A readout counts the frames that it asked for
-       and lost to a merge, and after 64 it takes the next frame that it asks
-       for.
+     - Merges have priority. A readout counts every frame that it loses, and
+       after 64 it takes the next frame in which its port is free.
      - ``hopend_burst``, ``readout_hold`` (``hopend_burst`` case with a
        result beat held)
    * - B

@@ -720,11 +720,15 @@ every later step of that vector by the whole frames that it costs.
    pipeline in frame f + 12.
 4. Merges start in the order of their hop ends, one per frame. A waiting
    merge gets every frame except those taken by readouts that have aged out.
-5. A readout asks for a frame only when its port had no merge pending in the
-   cycle before the decision. It is granted when it asks and no merge can
-   take the frame. While it waits it counts the frames that it asked for and
-   lost to a merge, and after 64 of them it takes the next frame that it asks
-   for, ahead of the merges.
+5. A readout asks for a frame only when its port had no merge pending in
+   phase 3 of the frame before the decision. It is granted when it asks and
+   no merge can take the frame. While it waits it counts every frame that it
+   loses, up to 64, and from 64 on it takes the next frame that it asks for,
+   ahead of the merges. It therefore waits at most 64 frames plus the time
+   until its port's merge has written, at most 34 frames, plus its latency.
+   Its first result beat leaves at most 416 cycles (104 frames) after the
+   request is accepted, unless the source keeps the port pending (Special
+   cases).
 6. With port-interleaved traffic the next vector of a port comes in frame
    f + 32. It does not wait as long as its merge reads by frame f + 29, which
    allows 20 frames of delay behind other merges and readouts.
@@ -750,10 +754,10 @@ Special cases
   after its beat 3.
 * One-vector hops on all 32 ports with a readout request always waiting.
   Merges take every frame. Each readout that ages out delays the merge queue
-  by one frame for good. After 20 such readouts every port's next vector
-  arrives in the frame after its merge's write frame, so every port is
-  pending at every decision and no further readout is granted while the
-  traffic lasts. The input keeps one vector per frame.
+  by one frame for good. Once the lag passes 20 frames the next vector of a
+  port can arrive before its merge has written, and the input slows to about
+  64 vectors in 65 frames. Every readout is still served within the bound of
+  rule 5.
 
 Latencies
 ~~~~~~~~~
@@ -792,8 +796,8 @@ its valid and ready are both high.
    * - readout request accepted to the first ``cov_tvalid``, no merge ready
      - 9, 12, 11 or 10 cycles for acceptance in phase 0, 1, 2 or 3
    * - each frame that a readout loses to a merge
-     - 4 more cycles, at most 64 frames, plus the frames with its port
-       pending
+     - 4 more cycles, at most 64 frames, plus the frames until its port's
+       merge has written (at most 34)
    * - last result beat to ``cov_req_ready`` high
      - 1 cycle
    * - AHB-Lite access, address phase edge to the edge with

@@ -359,11 +359,22 @@ frame only when its push and the covariance updates of its hop-last vector
 are far enough ahead of the decision. The interface gives the cycles under
 Latencies.
 
-Merges have priority over readouts. A waiting readout counts the frames that
-it asked for and lost to a merge. After 64 such frames it takes the next frame
-that it asks for, ahead of any merge. A readout asks only while its port has
-no merge pending. Readouts therefore lose at most 64 frames to merges, and
-merges lose at most one frame in 65 to readouts.
+Merges have priority over readouts. A waiting readout counts every frame
+that it loses, and the count holds at 64. From then on it takes the next frame
+in which its port is free, ahead of any merge. A port is free when it has no
+merge pending in phase 3 of the frame before the decision. Phase 3 is the one
+cycle in which a port whose merge has just written is free before the beat 0
+of its next vector issues, so a readout finds its port free at least once per
+merge of that port. A vector whose beat 0 issues after that sample reaches the
+covariance banks at least three frames after the read frame, so the readout
+still returns whole vectors.
+
+A readout therefore waits at most 64 frames plus the time until its port's
+merge has written, which is at most 34 frames because the queue holds one
+merge per port. Merges lose at most one frame in 65 to readouts. A source that
+ends a hop of the same port in every frame keeps that port pending, and a
+readout of it then waits until the source leaves the port alone for 12 frames
+(interface, section Special cases).
 
 A readout of port p reads entries 0 to NB-1 in phase 1 and NB to E-1 in phase
 3 of its frame, and takes p's beam set when the frame is granted. It returns
@@ -380,7 +391,7 @@ until phase 2 of the merge's write frame. While it is pending:
   behind it waits at the source. The held beat moves on in phase 0 of the frame
   after the merge's writes, and beat 1 can be accepted in the next cycle.
 * A readout request for p waits. The frames in which it waits for this reason
-  do not count towards its 64.
+  count towards its 64 like any other lost frame.
 
 Readout
 -------
@@ -428,10 +439,10 @@ under Waits:
 * One-vector hops on all 32 ports end a hop in every frame, so merges take
   every frame. Each readout that ages out puts the merge queue one frame
   further behind, and the queue never catches up while this traffic lasts.
-  After 20 such readouts every port's next vector arrives in the frame after
-  its merge's writes. Every port is then pending at every decision, and no
-  further readout is granted until the traffic changes. The input keeps one
-  vector per frame throughout.
+  Once the lag passes 20 frames the next vector of a port can arrive before
+  its merge has written, and the input slows to about 64 vectors in 65
+  frames. Readouts are still served, each within 64 frames plus the time until
+  its port's merge has written.
 * One-vector hops of a single port, back to back, keep that port pending
   almost all the time. A readout of that port waits until the source pauses.
 
@@ -874,9 +885,12 @@ as further arguments, and the twelve runs together must take less than 40 s.
        state of the port with its beam set, and ``cov_tready`` low in 25% of
        cycles.
    * - ``hopend_burst``
-     - Rounds of 32 hop ends, with one-vector hops in the first and last
-       rounds and a readout request behind every vector. It prints
-       ``FIGURE burst_cycles_per_vector``, which must be at most 4.0.
+     - Two sections. The first has rounds of 32 hop ends (hops of 1, 2, 4
+       and 1 vectors) with a readout request behind every vector, and prints
+       ``FIGURE burst_cycles_per_vector``, which must be at most 4.0. The
+       second has 80 rounds of one-vector hops on all ports with a request
+       always waiting, and every first result beat must leave within 416
+       cycles of its request's acceptance.
    * - ``proto``
      - ``tlast`` on a wrong beat, tags that change inside a vector, pauses
        inside a vector, hop_last without hop_first, hop_first in the middle

@@ -21,6 +21,12 @@ FULL_SCALE = 32768
 WINDOW_BEFORE = 8
 WINDOW_AFTER = 70
 
+# The bench fails a readout whose first result beat comes more than 104 frames
+# after its request is taken, and takes the next request at most two frames
+# after that beat. Beat 0 of a vector is taken at most once per frame.
+READOUT_WAIT_FRAMES = 104
+READOUT_TURN_FRAMES = 2
+
 # CYCLE ESTIMATE
 DRAIN_CYCLES = 600
 READOUT_CYCLES = 12
@@ -117,6 +123,7 @@ class Readout:
     lower: int
     after: int | None
     drained: int | None = None  # vectors ahead of the next drain
+    positioned: bool = False  # snapshots carry the position from which they hold
 
 
 class Case:
@@ -170,16 +177,21 @@ class Case:
         self.records.append(f"G {cycles:04x}")
         self.time += cycles
 
-    def request(self, port, after=WINDOW_AFTER):
+    # Identifiers are two hex digits and wrap, since an X record only has to
+    # match the request just before it.
+    def request(self, port, after=WINDOW_AFTER, positioned=False):
         lower = max(self.vectors - WINDOW_BEFORE, self.settled, self.last_merge[port])
-        self.records.append(f"Q {port:02x} {self.readouts:02x}")
-        self.records.append(Readout(self.readouts, port, self.vectors, lower, after))
+        number = self.readouts % 256
+        self.records.append(f"Q {port:02x} {number:02x}")
+        self.records.append(Readout(number, port, self.vectors, lower, after, positioned=positioned))
         self.readouts += 1
         start = max(self.readout_time, self.time, self.merge_done[port])
         if self.vectors > self.settled:
             self.longest_wait = max(self.longest_wait, start - self.time)
         self.readout_time = start + READOUT_CYCLES
-        assert self.readouts <= 256
+
+    def mark(self, section):
+        self.records.append(f"M {section}")
 
     def drain(self):
         self.records.append("D")
@@ -194,20 +206,25 @@ class Case:
         if readout.drained is not None:
             upper = min(upper, readout.drained)
         history = self.history[readout.port]
-        states = [state for position, state in history if position <= readout.lower][-1:]
-        states += [state for position, state in history if readout.lower < position <= upper]
+        states = [entry for entry in history if entry[0] <= readout.lower][-1:]
+        states += [entry for entry in history if readout.lower < entry[0] <= upper]
+        if readout.positioned:
+            return states
         unique = []
-        for state in states:
+        for _, state in states:
             if state not in unique:
                 unique.append(state)
-        return unique
+        return [(None, state) for state in unique]
 
     def render(self, readout):
         digits = (5 * TRACKED_BEAMS + 3) // 4
         states = self.admissible(readout)
         lines = [f"X {readout.number:02x} {len(states):x}"]
-        for tuser, words in states:
-            lines.append(f"S {tuser:0{digits}x} " + " ".join(f"{word:016x}" for word in words))
+        for position, (tuser, words) in states:
+            line = f"S {tuser:0{digits}x} " + " ".join(f"{word:016x}" for word in words)
+            if position is not None:
+                line += f" {position:04x}"
+            lines.append(line)
         return lines
 
     def write_file(self):
@@ -518,8 +535,9 @@ def hopend_burst(case):
     channels = [Channel(generator) for _ in range(PORTS)]
 
     # Requests come faster than readouts can be served, so a request can be
-    # issued long after its record. Every later state is admissible.
-    for length in (1, 2, 3, 1):
+    # issued long after its record. Every later state is admissible. The rounds
+    # average two vectors per hop, the least at which the input keeps full rate.
+    for length in (1, 2, 4, 1):
         for step in range(length):
             last = step == length - 1
             for port in range(PORTS):
@@ -527,6 +545,40 @@ def hopend_burst(case):
                 case.request(port if last else generator.randrange(PORTS), after=None)
         for channel in channels:
             channel.drift()
+
+    # The final readouts are served before the next section starts, so that
+    # each of them still has exactly one admissible state.
+    case.final_readouts()
+    case.drain()
+
+    # ONE-VECTOR HOPS
+    # Every port ends a hop in every round, so merges want every frame and a
+    # readout is served only once it ages out. Four requests up front and one
+    # every two rounds keep a request waiting throughout, and the requests
+    # queue up in the bench, so a record says little about when its request is
+    # taken. Each readout therefore lists every state up to the latest that it
+    # can reach if every readout ahead of it takes the bench's full wait, and
+    # every listed state carries its position so that the bench can keep only
+    # those that its own timing admits.
+    case.mark("readout_wait")
+    latest_taken = case.vectors
+
+    def request():
+        nonlocal latest_taken
+        latest_taken = max(latest_taken, case.vectors)
+        reach = latest_taken + 1 + READOUT_WAIT_FRAMES  # one vector may be under way when the request is taken
+        case.request(generator.randrange(PORTS), after=reach - case.vectors, positioned=True)
+        latest_taken = reach + READOUT_TURN_FRAMES
+
+    for _ in range(4):
+        request()
+    for round_number in range(80):
+        for port in range(PORTS):
+            case.vector(port, channels[port].vector(), True, True)
+        for channel in channels:
+            channel.drift()
+        if round_number % 2 == 1:
+            request()
 
     case.final_readouts()
 
