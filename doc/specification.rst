@@ -459,7 +459,9 @@ map and the outcome of each access under Registers and Resets.
   beam-set table and the configuration.
 * ``s_ahb_hresetn`` is synchronous to ``hclk`` for its release and drives the
   ``hclk`` registers directly. Its assertion may be asynchronous. It resets
-  the AHB-Lite slave and the handshake, and the configuration is kept.
+  the AHB-Lite slave and the handshake, and the configuration is kept. Its
+  copy for the core domain passes one ``hclk`` flop and then ``sca_sync``, so
+  the crossing starts at a register and not at the pin.
 * The bus pipeline has no reset.
 
 Each side of the handshake passes the other side's toggle through a two-flop
@@ -506,11 +508,11 @@ pulse widths that the interface requires under Resets:
   reset covers two. A pulse of 16 cycles leaves 4.8 cycles (3.9 ns), enough
   for one synchronizer on each side to resolve a cycle late. A shorter pulse
   can let the core serve the last register access again after its reset.
-* ``s_ahb_hresetn``. Sampled low on two ``hclk`` edges, the pulse lasts at
-  least one ``hclk`` period, three ``clk`` cycles, so the ``clk`` synchronizer
-  always sees it. A pulse that covers one edge only can be shorter than a
-  ``clk`` cycle. The ``hclk`` side then clears its request toggle while the
-  ``clk`` side misses the reset and serves the held access again.
+* ``s_ahb_hresetn``. Its ``clk`` copy is taken from an ``hclk`` flop that
+  samples the pin on the edges that clear the request toggle, so the copy is
+  low for a whole ``hclk`` period (three ``clk`` cycles) per sampled edge and
+  the ``clk`` synchronizer always sees it. We still require two sampled edges,
+  which leaves the synchronizer a cycle of margin to resolve late.
 
 Both clocks must run while either reset is asserted.
 
