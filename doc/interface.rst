@@ -794,7 +794,7 @@ its valid and ready are both high.
    * - next vector of the port enters the pipeline
      - beat 0 at c0 + 48, beat 1 accepted at c0 + 49
    * - readout request accepted to the first ``cov_tvalid``, no merge ready
-     - 9, 12, 11 or 10 cycles for acceptance in phase 0, 1, 2 or 3
+     - 13, 12, 11 or 14 cycles for acceptance in phase 0, 1, 2 or 3
    * - each frame that a readout loses to a merge
      - 4 more cycles, at most 64 frames, plus the frames until its port's
        merge has written (at most 34)

@@ -1,0 +1,126 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+RTL_DIR   ?= rtl
+
+BUILD   ?= build/flow
+FLOW    := $(BUILD)/sca
+HASHES  := $(BUILD)/hash
+ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/sca/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/sca/base
+
+# The platform sets DONT_USE_CELLS itself, so the list is given on make's
+# command line. DFFHQx4 has no scan twin, and the scan stage swaps DFFHQN only.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  SCA_RTL=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
+hash = $(addprefix $(HASHES)/,$(addsuffix .md5,$(1)))
+
+.PHONY: all synth floorplan pdn scan place check image test clean FORCE
+all: place
+
+# LANDING TEST
+# The model, the bench with coverage and mutants, the flow through placement
+# and its checks, and the own simulations. .ci/run calls this target.
+test:
+	NUM_CORES=$(NUM_CORES) bash flow/test.sh
+
+# CONTENT STAMPS
+# A stage reruns when the content of an input changes, not its time stamp.
+$(HASHES)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+# SETTINGS FOR OWN STAGES
+# Kit files come from the platform as ORFS resolves it for flow/config.mk.
+include flow/settings.mk
+SDC_FUNC  ?= flow/sca_func.sdc
+SDC_SHIFT ?= flow/sca_shift.sdc
+STAGE_VARS := PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES TAP_CELL_NAME
+
+$(FLOW)/stage.env: $(call hash,flow/config.mk)
+	@mkdir -p $(FLOW)
+	$(ORFS) $(addprefix print-,$(STAGE_VARS)) | sed -n 's/^\([A-Z_]*\): *\(.*\)/\1="\2"/p' > $@
+
+STAGE_ENV = set -a && . ./$(FLOW)/stage.env && set +a && env NUM_CORES=$(NUM_CORES) DONT_USE="$(DONT_USE)" \
+  FLOW_DIR=$(FLOW) FLOW_SCRIPTS=flow SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT)
+
+OPENROAD = /usr/bin/time -f '$(1) %e s' -a -o $(FLOW)/times.txt \
+  openroad -exit -no_init -threads $(NUM_CORES) -log $(FLOW)/logs/$(1).log
+
+# SYNTHESIS
+$(FLOW)/1_synth.v: $(call hash,$(RTL) flow/config.mk)
+	@mkdir -p $(FLOW)/logs $(FLOW)/reports
+	$(ORFS) clean_synth
+	/usr/bin/time -f 'synth %e s' -a -o $(FLOW)/times.txt $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW)/reports/synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+synth: $(FLOW)/1_synth.v
+
+# FLOORPLAN
+$(FLOW)/2_floorplan.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/1_synth.v flow/floorplan.tcl flow/load.tcl flow/settings.mk)
+	$(STAGE_ENV) SYNTH_NETLIST=$(FLOW)/1_synth.v $(call OPENROAD,2_floorplan) flow/floorplan.tcl
+
+floorplan: $(FLOW)/2_floorplan.odb
+
+# POWER GRID
+$(FLOW)/3_pdn.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/2_floorplan.odb flow/pdn.tcl flow/load.tcl)
+	$(STAGE_ENV) $(call OPENROAD,3_pdn) flow/pdn.tcl
+
+pdn: $(FLOW)/3_pdn.odb
+
+# SCAN
+$(FLOW)/4_scan.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/3_pdn.odb flow/scan.tcl flow/load.tcl flow/settings.mk)
+	$(STAGE_ENV) $(call OPENROAD,4_scan) flow/scan.tcl
+
+scan: $(FLOW)/4_scan.odb
+
+# PLACEMENT
+$(FLOW)/5_place.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/4_scan.odb flow/place.tcl flow/load.tcl flow/sca_func.sdc flow/settings.mk)
+	$(STAGE_ENV) $(call OPENROAD,5_place) flow/place.tcl
+
+place: $(FLOW)/5_place.odb
+
+# CHECKS
+# These read the placed database as it stands and never rebuild it.
+check:
+	$(STAGE_ENV) CHECK_MODE=func $(call OPENROAD,check_func) flow/check_placed.tcl
+	$(STAGE_ENV) CHECK_MODE=shift $(call OPENROAD,check_shift) flow/check_placed.tcl
+	$(STAGE_ENV) CHECK_DESIGN=$(FLOW)/5_place.odb $(call OPENROAD,check_floorplan) flow/check_floorplan.tcl
+
+# LAYOUT PICTURES
+IMAGE         ?= $(BUILD)/sca_place.png
+DENSITY_IMAGE ?= $(BUILD)/sca_density.png
+
+image:
+	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW) IMAGE=$(IMAGE) DENSITY_IMAGE=$(DENSITY_IMAGE) openroad -no_init -no_splash -exit flow/image.tcl
+
+clean:
+	rm -rf $(BUILD)
+
+# FOUR-STATE RESET SIMULATION
+# Icarus notes on the kit's specify blocks and on constant selects go to a log,
+# which is printed only when the compile fails.
+RESET_SIM_DIR ?= build/reset_sim
+RESET_SIM_RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: reset-sim
+reset-sim:
+	@mkdir -p $(RESET_SIM_DIR)
+	iverilog -g2012 -s sca_reset_tb -o $(RESET_SIM_DIR)/sca_reset_tb.vvp tb/sca_reset_tb.sv $(RESET_SIM_RTL) \
+	  sim/fakeregfile_64x64.sv $(KIT_SEQ_MODEL) 2> $(RESET_SIM_DIR)/iverilog.log || { cat $(RESET_SIM_DIR)/iverilog.log; exit 1; }
+	timeout 600 vvp -n $(RESET_SIM_DIR)/sca_reset_tb.vvp
+
+# SCAN SHIFT SIMULATION
+# This reads the placed database as it stands and never rebuilds it.
+SCAN_SIM_DIR ?= build/scan_sim
+
+.PHONY: scan-sim
+scan-sim:
+	$(STAGE_ENV) python3 flow/scan_sim.py --chains $(FLOW)/scan_chains.txt --work $(SCAN_SIM_DIR)

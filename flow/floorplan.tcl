@@ -1,0 +1,187 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(SYNTH_NETLIST)
+link_design sca
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# AREA
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
+
+# Scan flops, repair buffers and the clock tree come after synthesis, so the
+# synthesized area is scaled up by PLACED_AREA_FACTOR. With the synthesis
+# buffers replaced by repair, a placed run grew 7% from synthesis before the
+# tree. Taps add about 1%.
+set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
+set aspect $::env(ASPECT_RATIO)
+set placed_area [expr {$cell_area * $::env(PLACED_AREA_FACTOR) * 1.01}]
+set core_area [expr {($placed_area + $macro_area) / $utilization}]
+
+# OUTLINE
+set site_width 0.054
+set row_height 0.270
+set margin 1.08
+set width [expr {(2 * $margin * (1 + $aspect) + sqrt(pow(2 * $margin * (1 + $aspect), 2) \
+  - 4 * $aspect * (4 * $margin * $margin - $core_area))) / (2 * $aspect)}]
+set die_width [expr {round($width / (4 * $site_width)) * 4 * $site_width}]
+set die_height [expr {round($die_width * $aspect / $row_height) * $row_height}]
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$die_width - $margin}]
+set core_y1 [expr {$die_height - $margin}]
+set core_width [expr {$core_x1 - $core_x0}]
+puts "floorplan: cell area [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
+puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um"
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# MACRO COLUMNS
+set west_share 0.38
+set channel_share 0.26
+
+# The east region must keep rows of at least 14 um beside its 2 um halo.
+# Any shortfall is taken from the west region and the channel alike.
+set east_share [expr {1.0 - $west_share - $channel_share - 3 * $macro_width / $core_width}]
+set shortfall [expr {16.0 / $core_width - $east_share}]
+if {$shortfall > 0} {
+  set west_share [expr {$west_share - $shortfall / 2}]
+  set channel_share [expr {$channel_share - $shortfall / 2}]
+}
+set power_x [expr {round(($core_x0 + $west_share * $core_width) / $site_width) * $site_width}]
+set column_a_x [expr {$power_x + $macro_width}]
+set column_b_x [expr {round(($column_a_x + $macro_width + $channel_share * $core_width) / $site_width) * $site_width}]
+set center_y [expr {($core_y0 + $core_y1) / 2}]
+
+set columns {}
+foreach inst $macros {
+  if {![regexp {u_(pwr|cov)_bank[^0-9]*(\d+)} [$inst getName] -> kind index]} {
+    error "floorplan: macro [$inst getName] belongs to no bank"
+  }
+  if {$kind eq "pwr"} {
+    dict lappend columns power [list $index $inst]
+  } elseif {$index < 2} {
+    dict lappend columns cov_a [list $index $inst]
+  } else {
+    dict lappend columns cov_b [list $index $inst]
+  }
+}
+
+# Stacks abut, top down in bank order, centred on the core.
+foreach {column x orientation} [list power $power_x R0 cov_a $column_a_x MY cov_b $column_b_x R0] {
+  set stack [lsort -integer -index 0 [dict get $columns $column]]
+  set top [expr {$center_y + [llength $stack] * $macro_height / 2}]
+  set top [expr {round($top / $row_height) * $row_height}]
+  foreach entry $stack {
+    set inst [lindex $entry 1]
+    set top [expr {$top - $macro_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $top] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+  }
+}
+
+set east_width [expr {$core_x1 - $column_b_x - $macro_width}]
+puts "floorplan: power column at x [format %.3f $power_x], column B at [format %.3f $column_b_x], east region [format %.2f $east_width] um"
+
+# ROWS AND TAPS
+# Rows stop 2 um short of each macro, and row segments under 14 um are
+# removed, since such short rows cannot hold a tap within the kit's distance.
+tapcell -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x 2.0 -halo_width_y 1.08 \
+  -row_min_width 14
+
+# PINS
+proc spread_pins {ports layer edge low high} {
+  set count [llength $ports]
+  if {!$count} return
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set pitch [expr {[$tech_layer getPitch] / 1000.0}]
+  set offset [expr {[$tech_layer getOffset] / 1000.0}]
+  set step [expr {($high - $low) / $count}]
+  if {$step < $pitch} {
+    error "spread_pins: $count pins do not fit on $layer between $low and $high"
+  }
+  set die [[ord::get_db_block] getDieArea]
+  set i 0
+  foreach port $ports {
+    set position [expr {$low + ($i + 0.5) * $step}]
+    set position [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
+    switch $edge {
+      west  { set location [list 0 $position] }
+      east  { set location [list [expr {[$die xMax] / 1000.0}] $position] }
+      south { set location [list $position 0] }
+      north { set location [list $position [expr {[$die yMax] / 1000.0}]] }
+    }
+    if {$edge in {west east}} {
+      set size {0.240 0.024}
+    } else {
+      set size {0.024 0.240}
+    }
+    place_pin -pin_name [get_full_name $port] -layer $layer -location $location \
+      -pin_size $size -force_to_die_boundary -placed_status
+    incr i
+  }
+}
+
+proc ports_of {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend found $port
+    }
+  }
+  return $found
+}
+
+set top_y [expr {$die_height - 2.0}]
+set west_ports [ports_of {s_axis_srs_tdata[*] s_axis_srs_tvalid s_axis_srs_tready s_axis_srs_tlast s_axis_srs_tuser[*]}]
+set half [expr {[llength $west_ports] / 2}]
+spread_pins [lrange $west_ports 0 [expr {$half - 1}]] M4 west 2.0 [expr {$center_y - 2.0}]
+spread_pins [ports_of {clk rst_n}] M4 west [expr {$center_y - 1.0}] [expr {$center_y + 1.0}]
+spread_pins [lrange $west_ports $half end] M4 west [expr {$center_y + 2.0}] $top_y
+
+spread_pins [ports_of {s_ahb_*}] M4 east 2.0 [expr {$center_y - 2.0}]
+spread_pins [ports_of {hclk}] M4 east [expr {$center_y - 1.0}] [expr {$center_y + 1.0}]
+spread_pins [ports_of {cov_*}] M4 east [expr {$center_y + 2.0}] $top_y
+
+# The bus enters and leaves over the east region in the same bit order on
+# both edges, so each wire runs straight down.
+set bus_low $column_b_x
+set bus_high [expr {$die_width - 1.0}]
+spread_pins [ports_of {dl_in_data[*] dl_in_valid dl_in_side[*]}] M5 north $bus_low $bus_high
+spread_pins [ports_of {dl_out_data[*] dl_out_valid dl_out_side[*]}] M5 south $bus_low $bus_high
+
+spread_pins [ports_of {scan_in[*] scan_out[*] scan_en test_mode}] M5 south 2.0 12.0
+
+foreach bterm [$block getBTerms] {
+  if {![llength [$bterm getBPins]]} {
+    error "floorplan: port [$bterm getName] has no place"
+  }
+}
+
+write_db $::env(FLOW_DIR)/2_floorplan.odb

@@ -1,0 +1,15 @@
+# FLOORPLAN
+export CORE_UTILIZATION_TARGET = 53
+export ASPECT_RATIO            = 1.4
+export PLACED_AREA_FACTOR      = 1.07
+
+# SCAN
+export SYNC_FIRST_STAGE = */meta_q*
+
+# PLACEMENT
+export PLACE_DENSITY = 0.70
+
+# ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+NUM_CORES=${NUM_CORES:-4}
+mkdir -p build/ci
+passed=0
+failed=0
+
+# Every step runs even after one fails, so a landing shows all that broke.
+step() {
+  echo "== $*"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "== failed: $*"
+  fi
+}
+
+# SIGN-OFF ON RTL
+# The bench, coverage and mutants run beside the flow, at four cores each, so
+# that the landing check stays near 20 minutes.
+rtl_checks="lock,design,bench,mutants,coverage"
+signoff run signoff/sca.toml --only $rtl_checks -j $NUM_CORES > build/ci/signoff_rtl.log 2>&1 &
+rtl_job=$!
+
+# MODEL
+step /usr/bin/python3 -m pytest -q -p no:cacheprovider model
+
+# FLOW THROUGH PLACEMENT
+step make place NUM_CORES=$NUM_CORES
+step make check NUM_CORES=$NUM_CORES
+step signoff run signoff/sca.toml --early build/flow/sca/5_place.odb -j $NUM_CORES
+
+# OWN SIMULATIONS
+step make reset-sim
+step make scan-sim NUM_CORES=$NUM_CORES
+
+echo "== signoff run signoff/sca.toml --only $rtl_checks"
+if wait $rtl_job; then
+  cat build/ci/signoff_rtl.log
+  passed=$((passed + 1))
+else
+  cat build/ci/signoff_rtl.log
+  failed=$((failed + 1))
+  echo "== failed: signoff run signoff/sca.toml --only $rtl_checks"
+fi
+
+echo "$passed passed, $failed failed"
+test $failed -eq 0

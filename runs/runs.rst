@@ -1,0 +1,51 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - sizing K = 4
+     - placement
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 112,195 cells, die 160.7 x 224.9 um
+     - sizing
+   * - placement-1 (K = 3)
+     - placement
+     - -340.4
+     - -775.8
+     - not run
+     - not run
+     - not run
+     - 88,698 cells, die 143.9 x 201.4 um
+     - placement, sizing
+   * - placement-2 (K = 3)
+     - placement
+     - +6.3
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 83,995 cells, die 138.9 x 194.4 um, 52.9%
+     - placement
+   * - function-1
+     - RTL bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - verification, readout-starvation
