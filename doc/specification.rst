@@ -576,7 +576,12 @@ overflow bound and the number formats do not depend on K.
 Sizing record
 ~~~~~~~~~~~~~
 
-The placed-cell counts of both runs are given in the run record of the first placement.
+Both values were synthesized and placed with the same RTL and flow. K = 4
+gave 109,510 synthesized and 112,195 placed cells with nine macros, and K = 3
+gave 87,029 and 88,698 with seven. Both lie far above the estimate of 50,000,
+so the rule sets K = 3 (run record Sizing run). The estimate did not allow for
+the kit's flops: each maps to a flop with an inverted output only, and about
+15,000 inverters came with 16,636 flops at K = 4.
 
 Floorplan
 ---------

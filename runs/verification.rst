@@ -41,5 +41,38 @@ No better test was found for these. The uncovered lines are the readout's
 reset path from an abandoned result (``sca_readout.sv:92``) and two register
 branches reached only when both resets meet (``sca_regs.sv:112``, ``:131``).
 
-Not run: gate-level simulation of the final netlist (there is none yet), the
-scan shift simulation and the four-state reset simulation.
+Not run in this record: gate-level simulation of the final netlist (there is
+none yet). The four-state reset simulation (``make reset-sim``: 8 passed, 0
+failed) and the scan shift simulation (``make scan-sim``: 8 of 8 chains on a
+placed netlist) run in CI.
+
+Own checks seen to fail
+-----------------------
+
+Each check that the project writes was run once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - ``make reset-sim``
+     - reset of ``cov_tvalid`` removed in a copy of ``sca_readout.sv``
+     - ``FAIL cov_tvalid unknown in 300 of 300 cycles after reset, first in
+       cycle 0 as x`` and ``7 passed, 1 failed``
+   * - ``make scan-sim``
+     - scan-in nets of two flops 800 places apart on chain 2 swapped in a
+       copy of the netlist
+     - ``chain 2 clk length 1959: FAIL, 972 of 1975 bits wrong, first at
+       shift 1959``
+   * - ``flow/check_placed.tcl``
+     - a copy of the functional SDC without the ``rst_n`` bound
+     - ``.../meta_q$_DFF_P_/D is unconstrained`` for both ``rst_n`` first
+       stages, ``check func: 2 problems``
+   * - ``flow/check_floorplan.tcl``
+     - a DEF of a placed database with ``u_cov_bank[2]`` flipped from N to FN
+     - ``u_cov_bank\[2\].u_bank/u_ram/u_macro is MY, R0 expected``
+   * - bench ``hopend_burst``
+     - the readout RTL before commit 2da2703
+     - readout-starvation record
