@@ -86,6 +86,55 @@ $(FLOW)/5_place.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/4_scan.odb flow/place
 
 place: $(FLOW)/5_place.odb
 
+# SETTINGS FOR CLOCK TREE, ROUTING AND GDS
+ROUTE_VARS := BC_NLDM_LIB_FILES ADDITIONAL_LIBS FILL_CELLS GDS_FILES KLAYOUT_TECH_FILE
+
+$(FLOW)/route.env: $(call hash,flow/config.mk)
+	@mkdir -p $(FLOW)
+	$(ORFS) $(addprefix print-,$(ROUTE_VARS)) | sed -n 's/^\([A-Z_]*\): *\(.*\)/\1="\2"/p' > $@
+
+ROUTE_ENV = set -a && . ./$(FLOW)/route.env && set +a && $(STAGE_ENV)
+
+.PHONY: cts route final gds
+
+# CLOCK TREE
+$(FLOW)/6_cts.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/5_place.odb flow/cts.tcl flow/sca_func.sdc flow/settings.mk)
+	$(ROUTE_ENV) $(call OPENROAD,6_cts) flow/cts.tcl
+
+cts: $(FLOW)/6_cts.odb
+
+# ROUTING
+$(FLOW)/7_route.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/6_cts.odb flow/route.tcl flow/sca_func.sdc flow/settings.mk)
+	$(ROUTE_ENV) $(call OPENROAD,7_route) flow/route.tcl
+
+route: $(FLOW)/7_route.odb
+
+# FILL
+$(FLOW)/8_final.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_route.odb flow/finish.tcl flow/sca_func.sdc)
+	$(ROUTE_ENV) $(call OPENROAD,8_final) flow/finish.tcl
+
+$(FLOW)/8_final.def: $(FLOW)/8_final.odb
+
+final: $(FLOW)/8_final.odb
+
+# GDS
+# KLayout reads the LEF paths in its technology file from the folder of the
+# DEF, so the file is written there. The kit ships no layout for the
+# register file, which stays an empty cell.
+$(FLOW)/klayout.lyt: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env)
+	set -a && . ./$(FLOW)/stage.env && . ./$(FLOW)/route.env && set +a && \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$KLAYOUT_TECH_FILE --output $@ \
+	  --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --reference-dir $(FLOW)
+
+$(FLOW)/8_final.gds: $(FLOW)/8_final.def $(FLOW)/klayout.lyt
+	set -a && . ./$(FLOW)/route.env && set +a && GDS_ALLOW_EMPTY=fakeregfile_64x64 \
+	/usr/bin/time -f '8_gds %e s' -a -o $(FLOW)/times.txt \
+	klayout -zz -rd design_name=sca -rd in_def=$(FLOW)/8_final.def -rd in_files="$$GDS_FILES" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/logs/8_gds.log 2>&1 || { tail -20 $(FLOW)/logs/8_gds.log; exit 1; }
+
+gds: $(FLOW)/8_final.gds
+
 # CHECKS
 # These read the placed database as it stands and never rebuild it.
 check:

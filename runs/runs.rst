@@ -49,3 +49,21 @@ Runs
      - n/a
      - n/a
      - verification, readout-starvation
+   * - cts-1 (placement-2)
+     - clock tree
+     - +5.3
+     - 0.0
+     - +0.8 at FF
+     - not run
+     - not run
+     - 2,355 hold buffers added
+     - cts-route
+   * - route-1 (placement before placement-2)
+     - global route; detailed route stopped
+     - -18.5
+     - -86.2
+     - -1.3 at FF
+     - 0
+     - not run
+     - 856,056 um of wire
+     - cts-route

@@ -1,0 +1,315 @@
+set_thread_count $::env(NUM_CORES)
+
+# CORNERS
+# Hold is repaired at the fast corner in the same session. The macro has a
+# typical view only, which both corners read.
+define_corners slow fast
+foreach lib $::env(LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+  read_liberty -corner fast $lib
+}
+
+read_db $::env(FLOW_DIR)/5_place.odb
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
+
+# MACRO CLOCK PINS OFF THE TREE
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  foreach pin {rclk wclk} {
+    [$macro findITerm $pin] disconnect
+  }
+}
+
+# CLOCK TREE
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REGISTERS ON PORT PATHS
+proc instance_of {pin} {
+  set name [get_full_name $pin]
+  return [string range $name 0 [string last / $name]-1]
+}
+
+# Flop clock pins by instance, without macros and clock gates
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match fakeregfile* $cell] && ![string match ICG* $cell]} {
+      dict set pins [instance_of $pin] $pin
+    }
+  }
+  return $pins
+}
+
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {rst_n scan_en test_mode}} {
+    lappend port_inputs $port
+  }
+}
+set port_registers {}
+foreach path_end [find_timing_paths -from $port_inputs -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_registers [instance_of [$path_end pin]]
+}
+foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_registers [instance_of [lindex [[$path_end path] pins] 0]]
+}
+set port_registers [lsort -unique $port_registers]
+
+# MACRO CLOCK TAPS
+# Each macro's two clock pins get a buffer of their own, placed beside the
+# input of a tree buffer and fed from the same net, so that the pins sit
+# about 40 ps ahead of the mean arrival at their bank's flops. This keeps
+# hold at the macro inputs without delay cells on the accumulator loop.
+set macro_lead 40.0
+set clock_buffer BUFx4_ASAP7_75t_L
+set tap_reach 45.0
+set buffer_delay 20.0
+set wire_delay 0.3                 ;# ps per um from the tap to the macro pins
+
+set tree_nets [list [$block findNet clk]]
+for {set i 0} {$i < [llength $tree_nets]} {incr i} {
+  foreach iterm [[lindex $tree_nets $i] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      # Dummy loads from the tree builder drive nothing.
+      if {$output ne "NULL"} {
+        lappend tree_nets $output
+      }
+    }
+  }
+}
+
+set tap_pins {}
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      set arrival [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+      lappend tap_pins [list $net $arrival $x $y]
+    }
+  }
+}
+
+proc best_tap {tap_pins pin_x pin_y target reach buffer_delay wire_delay} {
+  set units [ord::dbu_to_microns 1]
+  set best {}
+  set best_error 1e9
+  foreach tap $tap_pins {
+    lassign $tap net arrival x y
+    set distance [expr {$units * (abs($x - $pin_x) + abs($y - $pin_y))}]
+    if {$distance > $reach} continue
+    set predicted [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
+    if {abs($predicted - $target) < $best_error} {
+      set best [list $net $x $y $predicted]
+      set best_error [expr {abs($predicted - $target)}]
+    }
+  }
+  return $best
+}
+
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set index 0
+foreach macro $macros {
+  set macro_name [$macro getName]
+  set bank [file dirname [file dirname [get_full_name [get_cells $macro_name]]]]/
+
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    if {[string first $bank [get_full_name $pin]] == 0} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set bank_mean($macro_name) [expr {$total / $count}]
+  set target($macro_name) [expr {$bank_mean($macro_name) - $macro_lead}]
+
+  lassign [[$macro findITerm rclk] getAvgXY] found pin_x pin_y
+  set pin_location($macro_name) [list $pin_x $pin_y]
+  lassign [best_tap $tap_pins $pin_x $pin_y $target($macro_name) $tap_reach $buffer_delay $wire_delay] \
+    tap x y predicted($macro_name)
+
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+  set net [odb::dbNet_create $block macro_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $net
+  foreach pin {rclk wclk} {
+    [$macro findITerm $pin] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set macro_buffer($macro_name) $buffer
+  incr index
+}
+
+# The first taps come from a delay estimate. They are chosen once more with
+# each macro's own error, measured on the connected buffer.
+estimate_parasitics -placement
+foreach {macro_name buffer} [array get macro_buffer] {
+  set arrival [get_property [get_pins $macro_name/rclk] arrival_max_rise]
+  set error [expr {$arrival - $predicted($macro_name)}]
+  lassign $pin_location($macro_name) pin_x pin_y
+  set retap($macro_name) [best_tap $tap_pins $pin_x $pin_y [expr {$target($macro_name) - $error}] \
+    $tap_reach $buffer_delay $wire_delay]
+}
+foreach {macro_name buffer} [array get macro_buffer] {
+  lassign $retap($macro_name) tap x y
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $tap
+  $buffer setLocation $x $y
+  puts "macro clock: $macro_name on [$tap getName], bank mean [format %.1f $bank_mean($macro_name)] ps"
+}
+
+# PORT REGISTER BALANCE
+# Port budgets count from the mean register arrival, so a port register far
+# from it loses budget. An early one gets buffers in front of its clock pin.
+# Late ones are left as built, because moving them up to the input of their
+# leaf buffer made them later still.
+estimate_parasitics -placement
+set port_window 25.0
+set stage_delay 18.0
+
+set clock_pins(clk) [register_clock_pins clk]
+
+set total 0.0
+dict for {name pin} $clock_pins(clk) {
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+}
+set mean [expr {$total / [dict size $clock_pins(clk)]}]
+
+set early_pins {}
+foreach name $port_registers {
+  if {![dict exists $clock_pins(clk) $name]} continue
+  set pin [dict get $clock_pins(clk) $name]
+  set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$offset < -$port_window} {
+    lappend early_pins $iterm [expr {max(1, round(-$offset / $stage_delay))}]
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set index 0
+foreach {iterm stages} $early_pins {
+  lassign [$iterm getAvgXY] found x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $buffer_master port_clock_buffer_$index]
+    set net [odb::dbNet_create $block port_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "port register: [[$iterm getInst] getName] delayed by $stages buffers"
+}
+
+# LEGALIZE THE TREE
+detailed_placement
+
+# TIMING AGAINST THE BUILT TREE
+# Port budgets count from the mean register arrival once the tree exists, so
+# the constraints are read again before repair.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# SETUP AND HOLD REPAIR
+repair_timing -setup -setup_margin 5 -repair_tns 20 -max_utilization 75
+repair_timing -hold -hold_margin 5 -max_utilization 75
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set report_dir $::env(FLOW_DIR)/reports
+file mkdir $report_dir
+set report $report_dir/6_cts.txt
+
+# Registers on port paths are compared with the mean over every register of
+# their clock, macros and clock gates left out. The late SS and early FF
+# arrivals carry the 5% clock derate, so offsets read 5% wide and narrow.
+set clock_pins(clk) [register_clock_pins clk]
+set clock_pins(hclk) [register_clock_pins hclk]
+
+proc port_spread {registers pins property} {
+  set total 0.0
+  dict for {name pin} $pins {
+    set total [expr {$total + [get_property $pin $property]}]
+  }
+  set mean [expr {$total / [dict size $pins]}]
+  set low 1e9
+  set high -1e9
+  set count 0
+  foreach name $registers {
+    if {[dict exists $pins $name]} {
+      set offset [expr {[get_property [dict get $pins $name] $property] - $mean}]
+      set low [expr {min($low, $offset)}]
+      set high [expr {max($high, $offset)}]
+      incr count
+    }
+  }
+  return [format "mean %.1f ps, %d port registers from %+.1f to %+.1f ps" $mean $count $low $high]
+}
+
+set spread_lines {}
+foreach clock {clk hclk} {
+  lappend spread_lines "$clock SS late: [port_spread $port_registers $clock_pins($clock) arrival_max_rise]"
+  lappend spread_lines "$clock FF early: [port_spread $port_registers $clock_pins($clock) arrival_min_rise]"
+}
+foreach {macro_name mean} [array get bank_mean] {
+  set arrival [get_property [get_pins $macro_name/rclk] arrival_max_rise]
+  lappend spread_lines "macro $macro_name: [format %+.1f [expr {$arrival - $mean}]] ps from its bank's flops at SS"
+}
+set file [open $report w]
+puts $file [join $spread_lines \n]
+close $file
+puts [join $spread_lines \n]
+
+report_clock_latency -clocks clk -scenes slow -digits 1 >> $report
+report_clock_latency -clocks clk -scenes fast -digits 1 >> $report
+report_clock_skew -digits 1 >> $report
+report_checks -path_delay max -scenes slow -format end -group_path_count 1 -digits 1 >> $report
+report_checks -path_delay min -scenes fast -format end -group_path_count 1 -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/6_cts_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format full_clock_expanded \
+  -digits 1 > $report_dir/6_cts_hold.txt
+report_design_area
+
+write_db $::env(FLOW_DIR)/6_cts.odb

@@ -16,9 +16,10 @@ integration notes are `doc/integration.rst`. Run records are in `runs/`.
 
 ## Status
 
-The layout has been taken to placement. Clock tree, routing, GDS and the full
-sign-off run have not been run, so the block is **not signed off**. The RTL is
-not frozen yet.
+The layout has been taken to placement through `make`, and by hand through
+the clock tree and global route. Detailed routing, GDS and the full sign-off
+run have not been run, so the block is **not signed off**. The RTL is not
+frozen yet.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -35,7 +36,10 @@ not frozen yet.
 | scan shift through every chain | 8 of 8 chains, on the placed netlist | `make scan-sim` |
 | per-bank loop slack at SS | macro to R1 +116.9 to +166.4 ps, R1 to R1 +277.3 to +334.0 ps (placement) | `placement-2` |
 | signals on M1 to M7, power on M8 and M9 | set in the flow; not routed | none |
-| hold at FF, port skew, IR drop 3%, DRC, LVS | not run | none |
+| hold at FF after the clock tree | +0.8 ps (no parasitics from routing) | `cts-1` |
+| port registers within 40 ps of the mean clock arrival | -27.5 to +10.6 ps at SS, -18.1 to +11.4 ps at FF (own estimate) | `cts-1` |
+| global route without overflow | 0 overflow, setup -18.5 ps after repair | `route-1` |
+| IR drop 3%, DRC, LVS, routed timing | not run | none |
 | two-cycle bus latency on the final netlist | checked every cycle on RTL only | `function-1` |
 
 Figures from commit c1a6bd3 and the runs named in the table (records in `runs/`).
@@ -50,8 +54,10 @@ placed netlist.
 
 Open:
 
-- Clock tree, routing, fill, GDS and the hand-off views (LEF, Liberty at SS,
-  TT and FF, netlist, SPEF, SDC).
+- Detailed routing (stopped at 24 GB in its first pass, `runs/cts-route.rst`),
+  fill, GDS and the hand-off views (LEF, Liberty at SS, TT and FF, netlist,
+  SPEF, SDC). The clock tree and routing stages have not yet run through
+  `make`.
 - The full `signoff run signoff/sca.toml` in both modes, the bus-latency
   simulation of the final netlist and the per-bank loop report on the routed
   layout.
@@ -70,6 +76,8 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
     make test        # what CI runs: .ci/run calls it
     make place       # synthesis, floorplan, power grid, scan and placement
+    make cts route   # clock tree; global and detailed route
+    make final gds   # fill, final database and DEF, GDS
     make check       # constraints, placement, supplies and floorplan rules
     make reset-sim   # four-state reset simulation
     make scan-sim    # scan shift through every chain of the placed netlist
