@@ -6,7 +6,8 @@ from dataclasses import dataclass
 from pathlib import Path
 
 from sca_model import (
-    BEAMS, CTRL_ADDRESS, ID_ADDRESS, PORTS, POWER_MAX, STATUS_ADDRESS, ScaModel, pack_beat,
+    BEAMS, CTRL_ADDRESS, ID_ADDRESS, PORTS, POWER_MAX, STATUS_ADDRESS, ScaModel, beam_power, column_dft,
+    pack_beat,
 )
 
 TRACKED_BEAMS = 3
@@ -587,12 +588,21 @@ def proto(case):
     generator = case.random
     channels = [Channel(generator) for _ in range(PORTS)]
 
+    # A strong vector from other directions opens port 3's second hop, and the
+    # hop_first in its middle must drop it from the hop power.
+    decoy = Channel(generator, level_dbfs=-3.0)
+    restarted_hop = []
+
     def traffic(rounds, special):
         for round_number in range(rounds):
             for port in range(8):
                 first, last = round_number % 3 == 0, round_number % 3 == 2
                 options = special(port, round_number, first, last)
-                case.vector(port, channels[port].vector(), **options)
+                source = options.pop("source", channels[port])
+                beats = source.vector()
+                if port == 3 and options.pop("restarted", False):
+                    restarted_hop.append(beats)
+                case.vector(port, beats, **options)
 
     # TLAST_ERR, pauses and hop flag misuse
     def tlast_and_flags(port, round_number, first, last):
@@ -603,7 +613,8 @@ def proto(case):
         if port == 2:
             return dict(first=False, last=last)
         if port == 3:
-            return dict(first=first or round_number == 4, last=last)
+            return dict(first=first or round_number == 4, last=last, restarted=round_number >= 3,
+                        source=decoy if round_number == 3 else channels[3])
         if port == 4:
             return dict(first=True, last=True)
         if port == 5:
@@ -613,6 +624,11 @@ def proto(case):
 
     case.read(ID_ADDRESS)
     traffic(6, tlast_and_flags)
+
+    whole_hop = [0] * BEAMS
+    for beats in restarted_hop:
+        whole_hop = [min(POWER_MAX, total + beam_power(y)) for total, y in zip(whole_hop, column_dft(beats))]
+    assert case.model.select(whole_hop) != case.model.ports[3].beams, "mid-hop hop_first changes no set"
     case.drain()
     case.check_status()
     case.write(STATUS_ADDRESS, 1)

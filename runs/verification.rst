@@ -76,3 +76,8 @@ Each check that the project writes was run once on a bad input:
    * - bench ``hopend_burst``
      - the readout RTL before commit 2da2703
      - readout-starvation record
+   * - bench ``proto``
+     - ``sca_srs_in.sv`` taking the hop start from the port's open hop only,
+       so that a mid-hop hop_first is ignored
+     - ``readout 3 of port 3 matches none of its 1 admissible snapshots``
+       (cycle 6354)
