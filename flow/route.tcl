@@ -41,16 +41,6 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -format end -group_path_count 1 -digits 1
 report_checks -path_delay min -scenes fast -format end -group_path_count 1 -digits 1
 
-# Setup that is missed by more than 5% of the period is not worth a detailed
-# route, because repair would then move cells under the finished wires.
-set setup_floor -41.0
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$setup_wns < $setup_floor} {
-  report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $report_dir/7_groute_setup.txt
-  error "route: setup WNS [format %.1f $setup_wns] ps at global route"
-}
-
 # REPAIR AT GLOBAL ROUTE
 global_route -start_incremental
 repair_design -max_utilization 75
@@ -63,6 +53,17 @@ estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -format end -group_path_count 1 -digits 1
 report_checks -path_delay min -scenes fast -format end -group_path_count 1 -digits 1
 report_tns -digits 1
+
+# Setup that is still missed by more than 5% of the period after repair is
+# not worth a detailed route, because repair would then move cells under the
+# finished wires.
+set setup_floor -41.0
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_wns < $setup_floor} {
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/7_groute_setup.txt
+  error "route: setup WNS [format %.1f $setup_wns] ps after repair at global route"
+}
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules, so there is nothing to

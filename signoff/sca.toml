@@ -1,10 +1,14 @@
 include = "signoff/sca.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+stage = "8_final"
+
 [files]
-synth = "build/flow/sca/1_synth.v"
-odb = "build/flow/sca/6_final.odb"
-gds = "build/flow/sca/6_final.gds"
+synth = "$flow/sca/1_synth.v"
+odb = "$flow/sca/$stage.odb"
+gds = "$flow/sca/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -30,3 +34,66 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "scan_in*"
 modes = ["func"]
 input_ns = [0.0, 0.4]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_toggle", "u_regs.acknowledge_toggle"]
+reason = "register access handshake: each toggle passes a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_address", "u_regs.held_data", "u_regs.held_write"]
+reason = "held in hclk from the request toggle until the acknowledge returns; clk reads them only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_value"]
+reason = "held in clk until the next request; hclk loads hrdata only after the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset, asserted at once and released through a synchronizer in each clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.hresetn_q"]
+reason = "fabric reset, registered in hclk on the edge that clears the toggle and released into clk through a synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+  "s_ahb_haddr[0]", "s_ahb_haddr[1]", "s_ahb_hsize", "s_ahb_htrans[0]",
+  "s_ahb_hwdata[2]", "s_ahb_hwdata[3]", "s_ahb_hwdata[4]", "s_ahb_hwdata[5]",
+  "s_ahb_hwdata[6]", "s_ahb_hwdata[7]", "s_ahb_hwdata[8]", "s_ahb_hwdata[9]",
+  "s_ahb_hwdata[10]", "s_ahb_hwdata[11]", "s_ahb_hwdata[12]",
+  "s_ahb_hwdata[13]", "s_ahb_hwdata[14]", "s_ahb_hwdata[15]",
+  "s_ahb_hwdata[16]", "s_ahb_hwdata[17]", "s_ahb_hwdata[18]",
+  "s_ahb_hwdata[19]", "s_ahb_hwdata[20]", "s_ahb_hwdata[21]",
+  "s_ahb_hwdata[22]", "s_ahb_hwdata[23]", "s_ahb_hwdata[24]",
+  "s_ahb_hwdata[25]", "s_ahb_hwdata[26]", "s_ahb_hwdata[27]",
+  "s_ahb_hwdata[28]", "s_ahb_hwdata[29]", "s_ahb_hwdata[30]",
+  "s_ahb_hwdata[31]"
+]
+reason = "every access is a word access to a word address, NONSEQ and SEQ are alike, and no register has a writable bit above bit 1"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "s_ahb_hrdata[2]", "s_ahb_hrdata[3]", "s_ahb_hrdata[4]", "s_ahb_hrdata[5]",
+  "s_ahb_hrdata[6]", "s_ahb_hrdata[7]", "s_ahb_hrdata[9]",
+  "s_ahb_hrdata[10]", "s_ahb_hrdata[11]", "s_ahb_hrdata[12]",
+  "s_ahb_hrdata[13]", "s_ahb_hrdata[14]", "s_ahb_hrdata[15]",
+  "s_ahb_hrdata[16]", "s_ahb_hrdata[17]", "s_ahb_hrdata[18]",
+  "s_ahb_hrdata[19]", "s_ahb_hrdata[20]", "s_ahb_hrdata[22]",
+  "s_ahb_hrdata[24]", "s_ahb_hrdata[25]", "s_ahb_hrdata[29]",
+  "s_ahb_hrdata[31]"
+]
+reason = "bits that read as zero in every register; the ID register is a constant"
+
+# EQUIVALENCE
+[[retimed]]
+registers = ["u_select.g_group_layer*.key_q"]
+reason = "the beam-index bits of the group sort registers follow from their position and the compare results, and synthesis merges them with one another"
