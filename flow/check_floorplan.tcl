@@ -43,8 +43,15 @@ if {abs($aspect - 1.4) > 0.01} {
   fail "die is [format %.3f $die_width] x [format %.3f $die_height] um, aspect [format %.3f $aspect]"
 }
 
+# The outline was fixed at RTL freeze from placement-3. A die sized anew
+# from another synthesis fails here.
+set frozen_die {138.672 194.130}
+if {abs($die_width - [lindex $frozen_die 0]) > 0.001 || abs($die_height - [lindex $frozen_die 1]) > 0.001} {
+  fail "die is [format %.3f $die_width] x [format %.3f $die_height] um, the frozen outline is [join $frozen_die { x }] um"
+}
+
 # Utilization counts cells, taps and macros over the core, and may lie
-# 2 points either side of 53% until the outline is frozen.
+# 2 points either side of 53%.
 set used 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -217,8 +224,8 @@ foreach bterm [$block getBTerms] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   if {[regexp {^dl_(in|out)_(.*)$} $name -> direction bit]} {
     dict set bus_x $bit $direction $x
-    if {$failures == 0 && $x < $b_left} {
-      fail "bus port $name lies west of covariance column B"
+    if {$failures == 0 && $x < $b_right} {
+      fail "bus port $name lies over or west of covariance column B"
     }
   }
   if {[string match scan_* $name] || $name eq "test_mode"} {

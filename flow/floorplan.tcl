@@ -115,6 +115,15 @@ tapcell -distance 25 \
   -halo_width_x 2.0 -halo_width_y 1.08 \
   -row_min_width 14
 
+# TIE CELLS
+# Synthesis gives each macro one tie cell for its 64 write-mask pins. That
+# net runs along the whole pin face and blocked pin access in detailed
+# route, so every tied pin gets a tie cell of its own.
+foreach {cell port} {TIEHIx1_ASAP7_75t_L H TIELOx1_ASAP7_75t_L L} {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$cell/$port
+}
+
 # PINS
 proc spread_pins {ports layer edge low high} {
   set count [llength $ports]
@@ -170,8 +179,9 @@ spread_pins [ports_of {hclk}] M4 east [expr {$center_y - 1.0}] [expr {$center_y 
 spread_pins [ports_of {cov_*}] M4 east [expr {$center_y + 2.0}] $top_y
 
 # The bus enters and leaves over the east region in the same bit order on
-# both edges, so each wire runs straight down.
-set bus_low $column_b_x
+# both edges, so each wire runs straight down. Over column B it would have
+# crowded the macro's pin face.
+set bus_low [expr {$column_b_x + $macro_width + 1.0}]
 set bus_high [expr {$die_width - 1.0}]
 spread_pins [ports_of {dl_in_data[*] dl_in_valid dl_in_side[*]}] M5 north $bus_low $bus_high
 spread_pins [ports_of {dl_out_data[*] dl_out_valid dl_out_side[*]}] M5 south $bus_low $bus_high
