@@ -135,6 +135,27 @@ $(FLOW)/8_final.gds: $(FLOW)/8_final.def $(FLOW)/klayout.lyt
 
 gds: $(FLOW)/8_final.gds
 
+# OWN REPORTS
+# These read the final database as it stands and never rebuild it.
+.PHONY: loops design-report
+
+loops:
+	$(ROUTE_ENV) REPORT_DB=$(FLOW)/8_final.odb REPORT_SPEF=$(FLOW)/8_final.spef REPORT_DIR=$(FLOW)/reports \
+	  $(call OPENROAD,report_loops) flow/report_loops.tcl
+
+design-report:
+	$(ROUTE_ENV) REPORT_DB=$(FLOW)/8_final.odb REPORT_SPEF=$(FLOW)/8_final.spef REPORT_DIR=$(FLOW)/reports REPORT_CORNER=slow \
+	  $(call OPENROAD,report_design_slow) flow/report_design.tcl
+	$(ROUTE_ENV) REPORT_DB=$(FLOW)/8_final.odb REPORT_SPEF=$(FLOW)/8_final.spef REPORT_DIR=$(FLOW)/reports REPORT_CORNER=fast \
+	  $(call OPENROAD,report_design_fast) flow/report_design.tcl
+
+# SIGN-OFF
+# Everything from a clean checkout to GDS, then the command and the own
+# checks on the final layout. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff: gds
+	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) bash flow/signoff.sh
+
 # CHECKS
 # These read the placed database as it stands and never rebuild it.
 check:
@@ -167,9 +188,20 @@ reset-sim:
 	timeout 600 vvp -n $(RESET_SIM_DIR)/sca_reset_tb.vvp
 
 # SCAN SHIFT SIMULATION
-# This reads the placed database as it stands and never rebuilds it.
-SCAN_SIM_DIR ?= build/scan_sim
+# This reads the placed database, or the one that SCAN_DATABASE names, as it
+# stands and never rebuilds it.
+SCAN_SIM_DIR  ?= build/scan_sim
+SCAN_DATABASE ?= 5_place
 
 .PHONY: scan-sim
 scan-sim:
-	$(STAGE_ENV) python3 flow/scan_sim.py --chains $(FLOW)/scan_chains.txt --work $(SCAN_SIM_DIR)
+	$(STAGE_ENV) python3 flow/scan_sim.py --chains $(FLOW)/scan_chains.txt --database $(FLOW)/$(SCAN_DATABASE).odb \
+	  --work $(SCAN_SIM_DIR)
+
+# DOWNLINK BUS SIMULATION
+# This reads the final database as it stands and never rebuilds it.
+BUS_SIM_DIR ?= build/bus_sim
+
+.PHONY: bus-sim
+bus-sim:
+	$(STAGE_ENV) python3 flow/bus_sim.py --database $(FLOW)/8_final.odb --work $(BUS_SIM_DIR)

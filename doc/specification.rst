@@ -583,6 +583,14 @@ so the rule sets K = 3 (run record Sizing run). The estimate did not allow for
 the kit's flops: each maps to a flop with an inverted output only, and about
 15,000 inverters came with 16,636 flops at K = 4.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 50fb823. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, written in its
+commit message and in a run record, and it goes through the full sign-off
+run again. The outline was fixed at the same point (Die size).
+
 Floorplan
 ---------
 
@@ -603,8 +611,10 @@ rule is:
 
 With about 50,000 placed cells of roughly 0.14 um² (7,000 um²) and seven
 macros of 8.36 x 28 um (1,639 um²), the core is 16,299 um². The die is then
-109.6 x 153.5 um, with a core of 107.6 x 151.5 um. The outline is fixed at
-RTL freeze by the same rule, from a placed run with scan and repair in.
+109.6 x 153.5 um, with a core of 107.6 x 151.5 um. At RTL freeze the same
+rule, applied to the synthesized netlist with the placed-area factor of 1.07,
+gave a die of 138.672 x 194.130 um, and placement-3 reached 53.2% there. This
+outline is now fixed, and the floorplan check fails any other.
 
 Macro columns
 ~~~~~~~~~~~~~

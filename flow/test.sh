@@ -3,19 +3,7 @@ set -euo pipefail
 
 NUM_CORES=${NUM_CORES:-4}
 mkdir -p build/ci
-passed=0
-failed=0
-
-# Every step runs even after one fails, so a landing shows all that broke.
-step() {
-  echo "== $*"
-  if "$@"; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    echo "== failed: $*"
-  fi
-}
+source flow/steps.sh
 
 # SIGN-OFF ON RTL
 # The bench, coverage and mutants run beside the flow, at four cores each, so
@@ -46,5 +34,4 @@ else
   echo "== failed: signoff run signoff/sca.toml --only $rtl_checks"
 fi
 
-echo "$passed passed, $failed failed"
-test $failed -eq 0
+finish

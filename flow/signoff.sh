@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+NUM_CORES=${NUM_CORES:-8}
+BUILD=${BUILD:-build/flow}
+source flow/steps.sh
+
+# SIGN-OFF
+# The command reads the final database, the GDS and the synthesized netlist
+# that make has just built. A run with open items ends in SIGNOFF OPEN with
+# exit 0, so its verdict is printed again at the end.
+signoff_run() {
+  signoff run signoff/sca.toml -D flow=$BUILD -j $NUM_CORES | tee build/signoff.log
+}
+
+mkdir -p build
+step signoff_run
+verdict=$(grep '^SIGNOFF' build/signoff.log | tail -1 || echo "no verdict")
+
+# OWN CHECKS
+step make reset-sim
+step make scan-sim SCAN_DATABASE=8_final SCAN_SIM_DIR=build/scan_sim_final NUM_CORES=$NUM_CORES
+step make bus-sim NUM_CORES=$NUM_CORES
+step make loops NUM_CORES=$NUM_CORES
+step make design-report NUM_CORES=$NUM_CORES
+
+echo "sign-off: $verdict"
+finish
