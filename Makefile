@@ -149,6 +149,23 @@ design-report:
 	$(ROUTE_ENV) REPORT_DB=$(FLOW)/8_final.odb REPORT_SPEF=$(FLOW)/8_final.spef REPORT_DIR=$(FLOW)/reports REPORT_CORNER=fast \
 	  $(call OPENROAD,report_design_fast) flow/report_design.tcl
 
+# HAND-OFF VIEWS
+# Each view of the final database comes from its own session. The timing
+# models need the extracted parasitics, and the GDS, SPEF and SDC are copies.
+VIEW_DIR ?= $(FLOW)/views
+VIEW_ENV = $(ROUTE_ENV) VIEW_DB=$(FLOW)/8_final.odb VIEW_SPEF=$(FLOW)/8_final.spef VIEW_DIR=$(VIEW_DIR)
+
+.PHONY: views
+views: gds
+	$(VIEW_ENV) VIEW=lef $(call OPENROAD,views_lef) flow/views.tcl
+	$(VIEW_ENV) VIEW=netlist $(call OPENROAD,views_netlist) flow/views.tcl
+	$(VIEW_ENV) VIEW=liberty VIEW_CORNER=slow $(call OPENROAD,views_slow) flow/views.tcl
+	$(VIEW_ENV) VIEW=liberty VIEW_CORNER=typical $(call OPENROAD,views_typical) flow/views.tcl
+	$(VIEW_ENV) VIEW=liberty VIEW_CORNER=fast $(call OPENROAD,views_fast) flow/views.tcl
+	cp $(FLOW)/8_final.spef $(VIEW_DIR)/sca.spef
+	cp $(SDC_FUNC) $(VIEW_DIR)/sca.sdc
+	cp $(FLOW)/8_final.gds $(VIEW_DIR)/sca.gds
+
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the command and the own
 # checks on the final layout. It takes hours and runs outside CI.
@@ -164,11 +181,13 @@ check:
 	$(STAGE_ENV) CHECK_DESIGN=$(FLOW)/5_place.odb $(call OPENROAD,check_floorplan) flow/check_floorplan.tcl
 
 # LAYOUT PICTURES
+IMAGE_DB      ?= $(FLOW)/5_place.odb
 IMAGE         ?= $(BUILD)/sca_place.png
 DENSITY_IMAGE ?= $(BUILD)/sca_density.png
 
 image:
-	QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW) IMAGE=$(IMAGE) DENSITY_IMAGE=$(DENSITY_IMAGE) openroad -no_init -no_splash -exit flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(IMAGE_DB) IMAGE=$(IMAGE) DENSITY_IMAGE=$(DENSITY_IMAGE) \
+	  openroad -no_init -no_splash -exit flow/image.tcl
 
 clean:
 	rm -rf $(BUILD)

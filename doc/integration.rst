@@ -69,7 +69,9 @@ a load of 5 fF on each output.
      - 4 ns
 
 The downlink bus pins lie in the same order on the north and south edges, so
-the chip can route the antenna bus straight through the block. Its latency is
+the chip can route the antenna bus straight through the block. They span the
+east region, from x = 114.6 to 137.7 um on the frozen outline of 138.672 x
+194.130 um, clear of the macros. Its latency is
 exactly two ``clk`` cycles and it has no reset, so it carries traffic while
 the core is in reset.
 

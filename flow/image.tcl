@@ -1,4 +1,4 @@
-read_db $::env(FLOW_DIR)/5_place.odb
+read_db $::env(IMAGE_DB)
 
 # The pictures are drawn by an offscreen GUI that this session opens. At
 # 0.5 um a pixel the placement picture stays under 300 kB.

@@ -67,3 +67,48 @@ Runs
      - not run
      - 856,056 um of wire
      - cts-route
+   * - logic-1 (placement-2)
+     - netlist checks on the placed database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 203 of 14,047 registers unmatched to the RTL
+     - rtl-match
+   * - logic-2 (synthesis of the frozen RTL)
+     - netlist checks on the floorplan database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - RTL comparison passes, 49 points on random cycles
+     - rtl-match
+   * - cts-2, route-2, route-3 (placement-2, through make)
+     - detailed route, failed in its first pass
+     - -5.5 at global route
+     - not read
+     - -0.8 at global route
+     - 0
+     - 4 unroutable nets (DRT-0255)
+     - 92,819 cells
+     - route-pin-face
+   * - placement-3 (frozen RTL, new pins and ties)
+     - placement
+     - +7.3
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - die 138.7 x 194.1 um, 53.2%
+     - layout-3
+   * - cts-3 (placement-3)
+     - clock tree
+     - +5.0
+     - 0.0
+     - +5.0 at FF
+     - not run
+     - not run
+     - 91,953 cells, 4,570 hold buffers
+     - layout-3

@@ -81,3 +81,52 @@ Each check that the project writes was run once on a bad input:
        so that a mid-hop hop_first is ignored
      - ``readout 3 of port 3 matches none of its 1 admissible snapshots``
        (cycle 6354)
+   * - ``flow/check_floorplan.tcl``, frozen outline
+     - the placed database of ``placement-2`` (die 138.888 x 194.400 um)
+     - ``die is 138.888 x 194.400 um, the frozen outline is 138.672 x 194.130
+       um``
+   * - ``make loops`` (``flow/report_loops.tcl``)
+     - a copy of the tree database with 14 buffers in front of an R1 input
+       of power bank 1
+     - ``FAIL u_pwr_bank[1].u_bank loop slack -17.6 ps is negative``
+   * - ``make loops``
+     - an SDC copy with a false path to the R1 registers of covariance bank 2
+     - ``FAIL u_cov_bank[2].u_bank has no macro to R1 path``
+   * - ``make loops``, ``make design-report``
+     - a SPEF path that does not exist
+     - ``parasitics file ... is missing``
+   * - ``make design-report``
+     - the SLVT limit lowered to 10% for the test
+     - ``FAIL SLVT share 15.48% of cells is above 10.0%``
+   * - ``make design-report``
+     - 4 buffers in front of the clock pin of ``u_bus_pipe/stage1_q[5]``
+     - ``FAIL north port register u_bus_pipe/stage1_q[5]$_DFF_P_ is +82.9 ps
+       from the clk mean``
+   * - ``make bus-sim``
+     - the expected latency set to 1 and to 3 cycles (``+latency``)
+     - ``bus latency 1: FAIL, 10000 cycles of 265 bits checked, 10000
+       mismatched`` and the same for 3, exit 1
+
+Frozen RTL
+----------
+
+Run ``function-2``: ``signoff run signoff/sca.toml --only
+lock,design,bench,coverage,mutants -j 3`` on the RTL frozen at 50fb823.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - 12 of 12 runs pass, 3.3 s of simulation; 4.000 cycles per vector in
+       ``workload``, ``hopend_burst`` and ``readout_hold``
+   * - lines
+     - 99.32% (877 of 883)
+   * - branches
+     - 98.89% (266 of 269)
+   * - mutants
+     - 27 of 30 (90%), control 20 of 20 (100%)
+
+The three survivors are those of ``function-1``: the inverted clock of the
+rank gate's ICG and two terms of the merge's ``cov_seen`` guard.
