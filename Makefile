@@ -95,7 +95,7 @@ $(FLOW)/route.env: $(call hash,flow/config.mk)
 
 ROUTE_ENV = set -a && . ./$(FLOW)/route.env && set +a && $(STAGE_ENV)
 
-.PHONY: cts route final gds
+.PHONY: cts groute route final gds
 
 # CLOCK TREE
 $(FLOW)/6_cts.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/5_place.odb flow/cts.tcl flow/sca_func.sdc flow/settings.mk)
@@ -103,9 +103,18 @@ $(FLOW)/6_cts.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/5_pla
 
 cts: $(FLOW)/6_cts.odb
 
-# ROUTING
-$(FLOW)/7_route.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/6_cts.odb flow/route.tcl flow/sca_func.sdc flow/settings.mk)
-	$(ROUTE_ENV) $(call OPENROAD,7_route) flow/route.tcl
+# GLOBAL ROUTE AND REPAIR
+$(FLOW)/7_groute.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/6_cts.odb flow/groute.tcl flow/sca_func.sdc flow/settings.mk)
+	$(ROUTE_ENV) $(call OPENROAD,7_groute) flow/groute.tcl
+
+groute: $(FLOW)/7_groute.odb
+
+# DETAILED ROUTE
+ROUTE_CORES ?= $(NUM_CORES)
+
+$(FLOW)/7_route.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/7_groute.odb flow/route.tcl)
+	$(STAGE_ENV) NUM_CORES=$(ROUTE_CORES) /usr/bin/time -f '7_route %e s' -a -o $(FLOW)/times.txt \
+	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW)/logs/7_route.log flow/route.tcl
 
 route: $(FLOW)/7_route.odb
 

@@ -51,7 +51,8 @@ Findings on the plan
      - high
      - A merge reads in frame F, computes from registers in F+1 and writes in
        F+2. A new merge can still start in every frame.
-     - placement record (merge paths at SS), ``merge_sets``
+     - ``make loops`` (bank loops at SS with OCV), placement record (merge
+       paths at SS), ``merge_sets``
    * - R4
      - ``s_ahb_hresetn`` is released and the master starts a write in the
        next cycle. A two-flop release still holds the slave in reset at the
@@ -82,7 +83,8 @@ Findings on the plan
      - Each macro's clock pins are clocked about 40 ps ahead of the bank's
        flops. A pin that still needs repair gets its own copy of R1, so no
        delay cell lands on the loop.
-     - full sign-off run, hold at FF with the macro clock offset
+     - ``make design-report`` (macro clock lead at SS and FF), full sign-off
+       run (hold at FF)
    * - R7
      - With one-vector hops on 32 interleaved ports a merge waits in every
        frame and takes both free read slots, so ``cov_req_ready`` never
@@ -106,7 +108,8 @@ Findings on the plan
      - medium
      - The specification derives all budgets with these terms. The early
        macro clock brings the loop back to about 528 ps.
-     - placement record (loop and merge paths at SS with OCV)
+     - ``make loops`` (each bank's loop at SS with OCV and its SLVT cells),
+       placement record (merge paths)
    * - R9
      - I² + Q² of an 8-bit beam reaches 32,768, so two full-scale vectors
        saturate a power word. With four saturated beams the tie-break keeps
