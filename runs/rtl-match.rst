@@ -62,3 +62,10 @@ The 49 points that rest on 20,000 random cycles are registers of the hop
 sort layers (``u_select.g_hop_layer[*].key_q``). Equivalence of the final
 netlist with the synthesized one does not depend on names and passed
 before and after.
+
+On the tree database of the frozen RTL (``logic-3``: ``signoff run --only
+size,structure,crossings,equiv,rtl,gatesim -D flow=build/flow2 -D
+stage=6_cts -j 6``) all six checks passed: the bench on the synthesized and
+the tree netlists from four starts each (24 of 24), equivalence, the RTL
+comparison with one of 42,480 points (``u_select.rank[8]``) on random cycles,
+structure and crossings. Synthesis gave 86,879 cells.

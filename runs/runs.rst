@@ -112,3 +112,21 @@ Runs
      - not run
      - 91,953 cells, 4,570 hold buffers
      - layout-3
+   * - logic-3 (cts-3)
+     - netlist checks on the tree database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - size, structure, crossings, equivalence, RTL and gate-level bench pass
+     - rtl-match
+   * - route-4 (cts-3)
+     - detailed route, second pass not finished
+     - -7.6 at global route
+     - not read
+     - -9.9 at global route
+     - 0
+     - 18,531 violations at 90% of the second pass
+     - 92,551 cells, 802,960 um of global wire
+     - layout-3
