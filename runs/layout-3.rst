@@ -151,9 +151,14 @@ The router's first pass took 49 minutes and ended with 36,397 violations at
        ...
        Completing 90% with 18531 violations.
        elapsed time = 01:09:21, memory = 31652.05 (MB).
+   [INFO DRT-0267] cpu time = 10:42:34, elapsed time = 01:28:02, memory = 28708.60 (MB), peak = 32389.18 (MB)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 90% with 13792 violations.
+       elapsed time = 00:56:14, memory = 29998.93 (MB).
 
-The run was still in detailed routing when this record was written, so no
-routed database, GDS or sign-off run of it exists. The router's violation
+The second pass took 88 minutes, in part beside other runs. The run was
+ended in its third pass, at 13,792 violations, by the end of the session, so
+no routed database, GDS or sign-off run of it exists. The router's violation
 report is written only from the fifth pass on, so where the violations lie
 was not seen. Global and detailed route are now separate stages, and a
 detailed route can restart from ``7_groute.odb`` with more threads.

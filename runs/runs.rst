@@ -122,11 +122,11 @@ Runs
      - size, structure, crossings, equivalence, RTL and gate-level bench pass
      - rtl-match
    * - route-4 (cts-3)
-     - detailed route, second pass not finished
+     - detailed route, ended in its third pass
      - -7.6 at global route
      - not read
      - -9.9 at global route
      - 0
-     - 18,531 violations at 90% of the second pass
+     - 13,792 violations at 90% of the third pass
      - 92,551 cells, 802,960 um of global wire
      - layout-3

@@ -18,9 +18,9 @@ integration notes are `doc/integration.rst`. Run records are in `runs/`.
 
 The RTL is frozen at commit 50fb823, and the outline is fixed at 138.672 x
 194.130 um. The frozen RTL has been taken through the clock tree and global
-route; its detailed route (`route-4`) had not finished when these figures
-were taken, so there is no routed database, GDS or full sign-off run yet, and
-the block is **not signed off**.
+route; its detailed route (`route-4`) was ended in its third pass with
+13,792 violations left, so there is no routed database, GDS or full sign-off
+run yet, and the block is **not signed off**.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -59,8 +59,9 @@ design report), each seen to fail once on a bad input.
 Open:
 
 - Detailed routing of the frozen RTL's layout, fill and GDS. The router took
-  49 minutes and 30 GB for its first pass on 8 threads (`runs/layout-3.rst`),
-  so `make route ROUTE_CORES=14` should have the machine to itself.
+  49 minutes and 30 GB for its first pass and 88 minutes for its second on 8
+  threads (`runs/layout-3.rst`), so `make route ROUTE_CORES=14` should have
+  the machine to itself.
 - The full `signoff run signoff/sca.toml` in both modes on that layout,
   `signoff/pending` with its misses, the hand-off views (`make views`) and the
   own checks on the final layout, all through `make signoff`.
