@@ -130,3 +130,133 @@ lock,design,bench,coverage,mutants -j 3`` on the RTL frozen at 50fb823.
 
 The three survivors are those of ``function-1``: the inverted clock of the
 rank gate's ICG and two terms of the merge's ``cov_seen`` guard.
+
+White-box checks for the survivors
+----------------------------------
+
+Run ``function-3``: ``signoff run signoff/sca.toml --only
+bench,coverage,mutants -j 4 --out build/tb_mutants/run1`` on 5d8e025 (RTL as
+frozen at 50fb823), with ``tb/sca_checks.sv`` and the extra bench below added.
+
+No port-level test can catch the three survivors, which the tool now places
+at ``sca_clock_gate.sv:9``, ``sca_merge.sv:169`` and ``sca_merge.sv:167``:
+
+* Mutant 10 inverts the CLK pin of the ICG in ``u_select.u_rank_gate``. The
+  gate's enable is high for one cycle per hop end, and hop ends leave the
+  group network at least four cycles apart. The push registers therefore read
+  the rank stage at the same value whichever edge loaded it.
+* Mutant 15 holds ``start`` at 0 in the term that clears ``cov_seen[1]``, and
+  mutant 21 holds the port compare of ``cov_seen[25]`` at 1, so that the flag
+  is set by the hop-last updates of any port. Both only set flags early or
+  keep them set. The flag of a port is set by its hop-last covariance updates
+  14 cycles before the selector's push (measured in ``hopend_burst``), and the
+  hop interlock keeps the next hop-last vector of that port out until the
+  merge has written. ``head_ready`` is the same in every cycle.
+
+The three mutants change only internal state that no output can see, so we
+check that state itself. ``tb/sca_checks.sv`` holds two checkers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - checker
+     - bound to
+     - fails when
+   * - gated clock edges
+     - every ``sca_clock_gate``
+     - the gated clock rises while ``clk`` is low or falls while it is high
+   * - hold flags
+     - ``sca_merge``
+     - after a reset cycle, any of the 32 ``cov_seen`` flags differs from
+       the bench's own flag at a falling edge of ``clk``, or a merge starts
+       before its port's hop-last updates have issued
+
+The bench's flag of port p is set by ``cov_last_valid`` with
+``cov_last_port`` = p, cleared when the merge's first read (address 2p) shows
+that p's merge has started, and cleared by the core reset.
+
+The bench must not reach inside the design, because it also runs on the
+netlists. With the checkers in the bench's own file list all 12 runs passed,
+but ``signoff run signoff/sca.toml --only design,bench --out
+build/tb_mutants/design1`` refused them::
+
+  fail bench/inside: 2 places where the bench reaches inside the design:
+  tb/sca_checks.sv:69 bind sca_clock_gate, tb/sca_checks.sv:74 bind sca_merge
+
+They run instead as an ``[[extra_bench]]`` in ``signoff/sca.toml``, with the
+runs ``hopend_burst`` and ``rst_core`` on the case ``merge_sets``. The design
+check passes with it (14 of 14 items, ``--only design --out
+build/tb_mutants/design3``). Coverage simulates the extra bench on
+the RTL and fails when a checker fails. The mutant runs simulate Yosys's
+flattened netlist, in which the binds find no module, so the checkers catch
+no mutant there and the three survivors stay in the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before (``--out build/tb_mutants/run0``)
+     - ``function-3``
+   * - bench
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass, 2.8 s of simulation
+   * - extra bench in coverage
+     - none
+     - 2 of 2 runs pass
+   * - lines
+     - 99.32% (877 of 883)
+     - 99.32% (877 of 883)
+   * - branches
+     - 98.89% (266 of 269)
+     - 98.89% (266 of 269)
+   * - mutants, all modules
+     - 27 of 30 caught
+     - 27 of 30 caught (90%)
+   * - mutants, control logic
+     - 20 of 20 caught
+     - 20 of 20 caught (100%), 1 set aside
+   * - time of the mutants check, 4 threads
+     - 421 s
+     - 557 s
+
+The before column is the same command without the checkers. The extra bench
+adds its own build and two runs to every mutant, which costs 136 s in the
+mutants check and buys nothing there.
+
+Each assertion was seen to fail on a copy of the RTL under
+``build/tb_mutants/scratch``, built with the bench and the checkers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - bad input
+     - what it printed
+   * - gated clock rises and falls
+     - mutant 10, the CLK pin of the rank gate's ICG inverted inside
+       ``sca_clock_gate``
+     - ``Assertion failed in sca_tb.dut.u_select.u_rank_gate.u_checks: gated
+       clock rises while clk is 0`` (``hopend_burst`` and ``rst_core``), and
+       ``gated clock falls while clk is 1`` in the same cycle once
+       ``+verilator+error+limit+4`` lets the run go on
+   * - hold flags
+     - mutant 15, port 1
+     - ``hold flags 0000003e, expected 0000003c from the hop-last updates and
+       the merge starts`` (``hopend_burst``, while ``rst_core`` passes)
+   * - hold flags
+     - mutant 21, port 25
+     - ``hold flags 02000001, expected 00000001`` (``hopend_burst``) and
+       ``42000000, expected 40000000`` (``rst_core``)
+   * - hold flags, through sign-off
+     - a copy of the project with mutant 21, ``signoff run signoff/sca.toml
+       --only coverage``
+     - ``ERROR coverage 1 of 2 items passed`` with ``run test=hopend_burst of
+       sca_tb does not pass: %Error: sca_checks.sv:59: Assertion failed``
+   * - merge start
+     - ``cov_last_valid`` and ``cov_last_port`` delayed 24 cycles on their way
+       to the merge, and ``cov_seen`` dropped from ``head_ready``
+     - ``merge of port 0 starts before the covariance updates of its hop-last
+       vector have issued``
+
+The three survivors remain, for the reasons above. Not run in this record:
+lock and gatesim, which the checkers do not enter.

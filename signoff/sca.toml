@@ -28,6 +28,15 @@ reason = "scan flops, chains and the scan_out gates are inserted after synthesis
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
+# WHITE-BOX CHECKS
+# The checks in tb/sca_checks.sv are bound inside the design, which the bench
+# must not do because it also runs on the netlists. Coverage runs them on the
+# RTL. The mutant runs use a flattened netlist, where the binds find no module.
+[[extra_bench]]
+top = "sca_tb"
+files = ["tb/sca_tb.sv", "tb/sca_checks.sv"]
+plusargs = ["+test=hopend_burst", "+test=rst_core +case=merge_sets"]
+
 # The scan inputs have no functional budget of their own. In func they reach
 # only deselected SI pins, and the SDC gives them the bus and AHB budgets.
 [[timing.port]]
