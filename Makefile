@@ -111,9 +111,11 @@ groute: $(FLOW)/7_groute.odb
 
 # DETAILED ROUTE
 ROUTE_CORES ?= $(NUM_CORES)
+# Empty for a full route; a number ends the router after that many passes.
+ROUTE_END_ITER ?=
 
 $(FLOW)/7_route.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/7_groute.odb flow/route.tcl)
-	$(STAGE_ENV) NUM_CORES=$(ROUTE_CORES) /usr/bin/time -f '7_route %e s' -a -o $(FLOW)/times.txt \
+	$(STAGE_ENV) NUM_CORES=$(ROUTE_CORES) ROUTE_END_ITER=$(ROUTE_END_ITER) /usr/bin/time -f '7_route %e s' -a -o $(FLOW)/times.txt \
 	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW)/logs/7_route.log flow/route.tcl
 
 route: $(FLOW)/7_route.odb
