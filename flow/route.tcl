@@ -9,14 +9,15 @@ file mkdir $report_dir
 if {![grt::have_routes]} {
   error "route: $::env(FLOW_DIR)/7_groute.odb holds no global route"
 }
-# The layers are named, so that the router keeps to the signal layers of the
-# global route whatever the database holds. The violation report is written
-# after every pass, so that where the violations lie can be read while the
-# router still runs. ROUTE_END_ITER, where set, ends the router after that
-# many passes with what is left listed in the report; a full route leaves it
-# unset.
-set route_args [list -output_drc $report_dir/7_route_drc.rpt -drc_report_iter_step 1 -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+# The layers are set again, so that the router keeps to the signal layers of
+# the global route whatever the database holds. The violation report is
+# written after every pass, so that where the violations lie can be read
+# while the router still runs. ROUTE_END_ITER, where set, ends the router
+# after that many passes with what is left listed in the report; a full route
+# leaves it unset.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $report_dir/7_route_drc.rpt -drc_report_iter_step 1 -verbose 1]
 if {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne ""} {
   lappend route_args -droute_end_iter $::env(ROUTE_END_ITER)
   puts "route: the router ends after $::env(ROUTE_END_ITER) passes"
