@@ -117,8 +117,11 @@ foreach {column size} {power 4 cov_a 2 cov_b 0} {
       if {$left != $previous_left} {
         fail "column $column is not straight at bank $index"
       }
-      if {$top != $previous_bottom} {
-        fail "column $column leaves a gap of [format %.3f [um [expr {$previous_bottom - $top}]]] um above bank $index"
+      # Stacked macros are lowered onto the M4 tracks, so a gap of less than
+      # one track pitch may stand between them.
+      set gap [um [expr {$previous_bottom - $top}]]
+      if {$gap < 0.0 || $gap >= 0.048} {
+        fail "column $column leaves a gap of [format %.3f $gap] um above bank $index"
       }
       if {$index < $previous_index} {
         fail "column $column is not in bank order"
@@ -146,6 +149,25 @@ if {$failures == 0} {
   }
   if {abs($channel - 0.26) > 0.02} {
     fail "channel is [format %.1f [expr {100 * $channel}]]% of the core width, 26% expected"
+  }
+}
+
+# MACRO PINS ON TRACKS
+# A macro pin whose centre is off the M4 tracks is reached only by off-track
+# jogs, which the router did not clear.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+foreach inst $macros {
+  set off_track 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[lsearch -exact -integer -sorted $m4_tracks $pin_y] < 0} {
+      incr off_track
+    }
+  }
+  if {$off_track} {
+    fail "[$inst getName] has $off_track signal pins off the M4 tracks"
   }
 }
 

@@ -90,16 +90,41 @@ foreach inst $macros {
   }
 }
 
-# Stacks abut, top down in bank order, centred on the core.
+# The macro pins are 24 nm squares on M4 at a 96 nm pitch, and a pin whose
+# centre is off the M4 tracks is reached only by off-track jogs. In route-5
+# every macro pin was off its track (DRT-0419), and all 10,940 violations
+# left after five router passes lay on the pin faces. Each macro is therefore
+# lowered until its pins sit on the track below, which leaves gaps of under
+# 48 nm between the macros of a stack.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+
+proc snap_to_track {inst tracks} {
+  set pin_box [[$inst findITerm rdata_out\[0\]] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set below [lindex $tracks 0]
+  foreach track $tracks {
+    if {$track > $pin_y} break
+    set below $track
+  }
+  return [expr {$pin_y - $below}]
+}
+
+# Stacks run top down in bank order, centred on the core.
 foreach {column x orientation} [list power $power_x R0 cov_a $column_a_x MY cov_b $column_b_x R0] {
   set stack [lsort -integer -index 0 [dict get $columns $column]]
   set top [expr {$center_y + [llength $stack] * $macro_height / 2}]
   set top [expr {round($top / $row_height) * $row_height}]
   foreach entry $stack {
     set inst [lindex $entry 1]
-    set top [expr {$top - $macro_height}]
-    place_macro -macro_name [$inst getName] -location [list $x $top] -orientation $orientation -exact
+    set y [expr {$top - $macro_height}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    set offset [snap_to_track $inst $m4_tracks]
+    $inst setPlacementStatus PLACED
+    set location [$inst getLocation]
+    $inst setLocation [lindex $location 0] [expr {[lindex $location 1] - $offset}]
     $inst setPlacementStatus FIRM
+    set y [expr {double([lindex $location 1] - $offset) / $dbu}]
+    set top $y
   }
 }
 
