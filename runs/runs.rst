@@ -130,3 +130,48 @@ Runs
      - 13,792 violations at 90% of the third pass
      - 92,551 cells, 802,960 um of global wire
      - layout-3
+   * - placement-4, cts-4 (frozen RTL, rebuilt on a new machine)
+     - clock tree
+     - +5.1
+     - 0.0
+     - +5.0 at FF
+     - not run
+     - not run
+     - 84,328 placed cells, 4,784 hold buffers
+     - layout-4
+   * - route-5 (cts-4, more M2 and M3 reserve)
+     - detailed route, stopped after five passes
+     - -8.0 at global route
+     - -36.8 at global route
+     - -3.2 at global route
+     - 0
+     - 10,940 router violations, all on the macro pin faces
+     - 92,524 cells
+     - layout-4
+   * - placement-5, cts-5, route-6 (macro pins on the M4 tracks)
+     - GDS
+     - -55.1 (extracted, SS)
+     - -756.5
+     - -6.8 at FF, -3.2 at TT
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 93,689 cells, 657,347 um of wire
+     - layout-4, signoff-1
+   * - function-3, function-4
+     - RTL bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - verification, signoff-1
+   * - signoff-1 (route-6)
+     - every check, in two invocations
+     - -55.1
+     - -756.5
+     - -6.8
+     - n/a
+     - pass
+     - IR drop 3.11% / 3.20%
+     - signoff-1

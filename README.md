@@ -8,7 +8,7 @@ covariance of its three strongest beams. It is one flat ASAP7 hard macro at
 265-wire downlink antenna bus through with exactly two cycles of latency. The
 baseband chip carries two copies, one per 100 MHz carrier.
 
-![Clock tree of sca, run cts-3](runs/cts_3.png)
+![Routed layout of sca, run route-6](runs/route_6.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst` and the
@@ -17,58 +17,66 @@ integration notes are `doc/integration.rst`. Run records are in `runs/`.
 ## Status
 
 The RTL is frozen at commit 50fb823, and the outline is fixed at 138.672 x
-194.130 um. The frozen RTL has been taken through the clock tree and global
-route; its detailed route (`route-4`) was ended in its third pass with
-13,792 violations left, so there is no routed database, GDS or full sign-off
-run yet, and the block is **not signed off**.
+194.130 um. The frozen RTL has been taken to a routed layout with no router
+violations, fill and GDS (`route-6`), and `signoff run` has judged it in both
+modes (`signoff-1`). DRC, LVS, routing, equivalence, the RTL comparison and
+the gate-level bench pass. Setup at SS, hold at TT and FF, bus-input slew,
+one clock buffer's fanout and IR drop miss, so the block is **not signed
+off**. Each miss has a row in `signoff/pending`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| clock 813.8 ps at SS, 5% OCV | WNS +7.3 ps placed (ideal clocks), +5.0 ps after the tree, -7.6 ps at global route | `placement-3`, `cts-3`, `route-4` |
-| hold at FF | +5.0 ps after the tree (4,570 hold buffers), -9.9 ps at global route | `cts-3`, `route-4` |
-| one vector per four cycles, sustained | 4.000 cycles per vector | `function-2` (bench `workload`) |
-| full rate while every port ends a hop in one round, readouts waiting | 4.000 | `function-2` (bench `hopend_burst`) |
-| results bit-exact to the reference model | 12 of 12 bench runs pass on RTL, and on the synthesized and tree netlists from four starts each | `function-2`, `logic-3` |
-| line and branch coverage 90% | 99.32% and 98.89% | `function-2` |
-| mutants 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `function-2` |
-| netlist equal to the synthesized netlist and to the RTL | both pass on the tree database, 1 of 42,480 RTL points on random cycles | `logic-3` |
-| crossings and structure | pass on the tree database | `logic-3` |
-| SLVT at most 25% of cells | 13.95% of 91,953 cells (12.35% of the area) | `cts-3`, `flow/report_design.tcl` |
-| outline height 1.4 x width, 53% utilization | 138.672 x 194.130 um (1.40), 53.2% placed | `placement-3` |
-| about 50,000 placed cells (estimate) | 84,446 placed, 92,551 after the tree and repair (sizing rule: runs/sizing.rst) | `placement-3`, `route-4` |
-| per-bank loop slack at SS with OCV | macro to R1 +145 to +187 ps, R1 to R1 +258 to +337 ps (placement estimates) | `cts-3`, `flow/report_loops.tcl` |
-| port registers within 40 ps of the mean clock arrival | -22.4 to +34.8 ps at SS, worst at the bus registers of the north and south edges (placement estimates) | `cts-3`, `flow/report_design.tcl` |
-| macro clock pins about 40 ps ahead of their bank's flops | 33.6 to 51.9 ps at SS, 12.9 to 39.2 ps at FF (placement estimates) | `cts-3`, `flow/report_design.tcl` |
-| global route without overflow, signals on M2 to M7 | 0 overflow, 802,960 um | `route-4` |
-| no control output unknown after reset | 8 passed, 0 failed | `make reset-sim` in CI |
-| scan shift through every chain | 8 of 8 chains on the placed netlist | `make scan-sim` in CI |
-| two-cycle bus latency on a netlist | passes on the placed and tree netlists, fails at latencies 1 and 3 | `make bus-sim` on the databases of `placement-2` and `cts-1` |
-| detailed route, IR drop 3%, DRC, LVS, power, timing on extracted parasitics | not reached | none |
+| clock 813.8 ps at SS, 5% OCV, extracted | setup WNS -55.1 ps (56 endpoints, TNS -756.5 ps) | `signoff-1` on `route-6` |
+| hold at every corner | -3.2 ps at TT (2 endpoints), -6.8 ps at FF (69 endpoints) | `signoff-1` on `route-6` |
+| one vector per four cycles, sustained | 4.000 cycles per vector | `function-4` (bench `workload`) |
+| full rate while every port ends a hop in one round, readouts waiting | 4.000 | `function-4` (bench `hopend_burst`) |
+| results bit-exact to the reference model | bench passes on RTL, and on the synthesized and routed netlists from four starts each (24 of 24) | `function-4`, `signoff-1` |
+| line and branch coverage 90% | 99.32% and 98.89% | `function-4` |
+| mutants 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `function-4` |
+| netlist equal to the synthesized netlist and to the RTL | equivalence and RTL comparison pass on the routed netlist | `signoff-1` |
+| crossings and structure | pass on the routed netlist | `signoff-1` |
+| DRC, LVS, routing | pass; 0 router violations, 657,347 um of wire on M2 to M7 | `signoff-1`, `route-6` |
+| IR drop at most 3% | 3.11% on VDD, 3.20% on VSS, at the power bank 1 macro | `signoff-1` |
+| SLVT at most 25% of cells | 13.82% of 93,689 cells (12.32% of the area) | `make design-report` on `route-6` |
+| outline height 1.4 x width, 53% utilization | 138.672 x 194.130 um (1.40), 53.1% placed, 57.0% routed | `placement-5`, `make design-report` on `route-6` |
+| about 50,000 placed cells (estimate) | 84,349 placed, 93,689 routed (sizing rule: runs/sizing.rst) | `placement-5`, `route-6` |
+| per-bank loop slack at SS with OCV | macro to R1 +101.5 to +202.0 ps, R1 to R1 +266.5 to +343.4 ps (extracted) | `make loops` on `route-6` |
+| port registers within 40 ps of the mean clock arrival | -27.3 to +38.2 ps at SS, -17.3 to +33.5 ps at FF (extracted) | `make design-report` on `route-6` |
+| macro clock pins about 40 ps ahead of their bank's flops | 30.9 to 67.1 ps at SS, 24.3 to 47.4 ps at FF (extracted) | `make design-report` on `route-6` |
+| clock insertion and skew at the registers | clk 343 to 427 ps at SS (skew 83.7 ps), 198 to 262 ps at FF | `make design-report` on `route-6` |
+| no control output unknown after reset | 8 passed, 0 failed | `make reset-sim` |
+| scan shift through every chain | 8 of 8 chains on the routed netlist | `make scan-sim SCAN_DATABASE=8_final` on `route-6` |
+| two-cycle bus latency on a netlist | passes on the routed netlist (9,999 cycles of 265 bits); seen to fail at latencies 1 and 3 on the tree netlist | `make bus-sim` on `route-6` and `cts-1` |
 
-Figures from the runs named in the table (records in `runs/`).
+Figures from the runs named in the table (records in `runs/`, sign-off run
+in `runs/signoff-1.rst`).
 
 ## Closed and open
 
 Closed: the specification, reference model, full-size RTL at `TRACKED_BEAMS` =
 3 and its freeze, the self-checking bench with coverage and mutants,
 constraints for both modes, synthesis, floorplan, power grid, scan insertion,
-placement, clock tree and global route at 813.8 ps, and the own checks
-(reset and scan simulations, bus latency on a netlist, per-bank loop report,
-design report), each seen to fail once on a bad input.
+placement, clock tree, global and detailed route, fill and GDS, and the own
+checks (reset and scan simulations, bus latency on a netlist, per-bank loop
+report, design report), each seen to fail once on a bad input.
 
 Open:
 
-- Detailed routing of the frozen RTL's layout, fill and GDS. The router took
-  49 minutes and 30 GB for its first pass and 88 minutes for its second on 8
-  threads (`runs/layout-3.rst`), so `make route ROUTE_CORES=14` should have
-  the machine to itself.
-- The full `signoff run signoff/sca.toml` in both modes on that layout,
-  `signoff/pending` with its misses, the hand-off views (`make views`) and the
-  own checks on the final layout, all through `make signoff`.
-- The late port registers of both bus stages (+34.8 ps at SS after the tree)
-  leave little room under the 40 ps window, and the macro clock lead at FF
-  falls to 12.9 ps for power bank 3.
-- Three mutants survive (runs/verification.rst).
+- Timing of the routed layout: setup at SS, hold at TT and FF and the slew
+  of the bus inputs miss (`signoff/pending`). A post-route ECO stage is
+  needed; the first trial re-routed every net and was stopped
+  (`runs/layout-4.rst`).
+- IR drop is 0.1 to 0.2 points over its limit at power bank 1's macro.
+- One clock buffer of the merge's output clock drives 25 loads against the
+  SDC's fanout limit of 24.
+- Port registers reach +38.2 ps from the mean at SS, near the 40 ps window,
+  and the macro clock lead spreads from 24 to 67 ps around its 40 ps aim.
+- Three mutants survive; the white-box checks of `tb/sca_checks.sv` catch
+  them on the RTL, but the mutant runs cannot see bound checks
+  (`runs/verification.rst`).
+- The floorplan script still sizes the die from the synthesized area, and
+  the frozen outline is held by the floorplan check. The locked limits do not
+  hold the outline yet.
 
 ## Tools
 
