@@ -166,8 +166,8 @@ Runs
      - n/a
      - n/a
      - verification, signoff-1
-   * - signoff-1 (route-6)
-     - every check, in two invocations
+   * - signoff-1, signoff-2 (route-6)
+     - every check; signoff-2 in one run, SIGNOFF OPEN
      - -55.1
      - -756.5
      - -6.8

@@ -3,7 +3,7 @@ First sign-off run on a routed layout
 
 Run ``signoff-1`` judged the routed layout of ``route-6`` (RTL frozen at
 50fb823, floorplan of 5e6769e, ``build/flow/sca/8_final.*``) in both modes
-at SS, TT and FF. The checks ran in two invocations on the same files:
+at SS, TT and FF. The checks first ran in two invocations on the same files:
 
 .. code-block:: text
 
@@ -61,6 +61,29 @@ The tool's own lines for the misses:
 The setup and hold figures equal those of the flow's own final report
 (``8_final.txt``) to the tenth of a picosecond. Each miss has a row in
 ``signoff/pending``.
+
+In that split run ``goals`` could not find the bench's figure and
+``record`` had no row to compare, so ``signoff-2`` then ran every check in
+one invocation on the same files, after ``signoff/pending`` was written, and
+recorded its figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   signoff run signoff/sca.toml -j 14 --record
+
+   OPEN  electrical   9 of 19 items passed, 502 s
+   OPEN  slack        31 of 36 items passed, 508 s
+   OPEN  ir           0 of 2 items passed, 901 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_vector=4 ... synth_cells=86879 die_area_um2=26920
+     cell_area_um2=13310 wire_length_um=6.5735e+05 power_mw=108.21 period_ns=0.8138
+     setup_slack_ns=-0.055088 hold_slack_ns=-0.006837
+   SIGNOFF OPEN sca (not signed off): 25 passed; open: ir, slack, electrical;
+     not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed with the same items as in the split run. The whole
+run took 27 minutes.
 
 Diagnosis
 ---------

@@ -18,25 +18,27 @@ integration notes are `doc/integration.rst`. Run records are in `runs/`.
 
 The RTL is frozen at commit 50fb823, and the outline is fixed at 138.672 x
 194.130 um. The frozen RTL has been taken to a routed layout with no router
-violations, fill and GDS (`route-6`), and `signoff run` has judged it in both
-modes (`signoff-1`). DRC, LVS, routing, equivalence, the RTL comparison and
-the gate-level bench pass. Setup at SS, hold at TT and FF, bus-input slew,
-one clock buffer's fanout and IR drop miss, so the block is **not signed
-off**. Each miss has a row in `signoff/pending`.
+violations, fill and GDS (`route-6`), and a full `signoff run` has judged
+it in both modes (`signoff-2`: SIGNOFF OPEN, 25 checks passed). DRC, LVS,
+routing, equivalence, the RTL comparison and the gate-level bench pass.
+Setup at SS, hold at TT and FF, bus-input slew, one clock buffer's fanout and
+IR drop miss, so the block is **not signed off**. Each miss has a row in
+`signoff/pending`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| clock 813.8 ps at SS, 5% OCV, extracted | setup WNS -55.1 ps (56 endpoints, TNS -756.5 ps) | `signoff-1` on `route-6` |
-| hold at every corner | -3.2 ps at TT (2 endpoints), -6.8 ps at FF (69 endpoints) | `signoff-1` on `route-6` |
+| clock 813.8 ps at SS, 5% OCV, extracted | setup WNS -55.1 ps (56 endpoints, TNS -756.5 ps) | `signoff-2` on `route-6` |
+| hold at every corner | -3.2 ps at TT (2 endpoints), -6.8 ps at FF (69 endpoints) | `signoff-2` on `route-6` |
 | one vector per four cycles, sustained | 4.000 cycles per vector | `function-4` (bench `workload`) |
 | full rate while every port ends a hop in one round, readouts waiting | 4.000 | `function-4` (bench `hopend_burst`) |
-| results bit-exact to the reference model | bench passes on RTL, and on the synthesized and routed netlists from four starts each (24 of 24) | `function-4`, `signoff-1` |
+| results bit-exact to the reference model | bench passes on RTL, and on the synthesized and routed netlists from four starts each (24 of 24) | `function-4`, `signoff-2` |
 | line and branch coverage 90% | 99.32% and 98.89% | `function-4` |
 | mutants 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `function-4` |
-| netlist equal to the synthesized netlist and to the RTL | equivalence and RTL comparison pass on the routed netlist | `signoff-1` |
-| crossings and structure | pass on the routed netlist | `signoff-1` |
-| DRC, LVS, routing | pass; 0 router violations, 657,347 um of wire on M2 to M7 | `signoff-1`, `route-6` |
-| IR drop at most 3% | 3.11% on VDD, 3.20% on VSS, at the power bank 1 macro | `signoff-1` |
+| netlist equal to the synthesized netlist and to the RTL | equivalence and RTL comparison pass on the routed netlist | `signoff-2` |
+| crossings and structure | pass on the routed netlist | `signoff-2` |
+| DRC, LVS, routing | pass; 0 router violations, 657,347 um of wire on M2 to M7 | `signoff-2`, `route-6` |
+| IR drop at most 3% | 3.11% on VDD, 3.20% on VSS, at the power bank 1 macro | `signoff-2` |
+| power on the workload (TT) | 108.21 mW | `signoff-2` |
 | SLVT at most 25% of cells | 13.82% of 93,689 cells (12.32% of the area) | `make design-report` on `route-6` |
 | outline height 1.4 x width, 53% utilization | 138.672 x 194.130 um (1.40), 53.1% placed, 57.0% routed | `placement-5`, `make design-report` on `route-6` |
 | about 50,000 placed cells (estimate) | 84,349 placed, 93,689 routed (sizing rule: runs/sizing.rst) | `placement-5`, `route-6` |
@@ -49,7 +51,7 @@ off**. Each miss has a row in `signoff/pending`.
 | two-cycle bus latency on a netlist | passes on the routed netlist (9,999 cycles of 265 bits); seen to fail at latencies 1 and 3 on the tree netlist | `make bus-sim` on `route-6` and `cts-1` |
 
 Figures from the runs named in the table (records in `runs/`, sign-off run
-in `runs/signoff-1.rst`).
+in `runs/signoff-1.rst`, figures in `runs/signoff.csv`).
 
 ## Closed and open
 
