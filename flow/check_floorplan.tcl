@@ -26,7 +26,7 @@ proc um {value} {
 }
 
 # FLOW SETTINGS
-foreach {name value} {CORE_UTILIZATION_TARGET 53 ASPECT_RATIO 1.4 MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+foreach {name value} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
   if {$::env($name) ne $value} {
     fail "$name is $::env($name), the target is $value"
   }
@@ -43,8 +43,7 @@ if {abs($aspect - 1.4) > 0.01} {
   fail "die is [format %.3f $die_width] x [format %.3f $die_height] um, aspect [format %.3f $aspect]"
 }
 
-# The outline was fixed at RTL freeze from placement-3. A die sized anew
-# from another synthesis fails here.
+# The outline was fixed at RTL freeze. Any other outline fails here.
 set frozen_die {138.672 194.130}
 if {abs($die_width - [lindex $frozen_die 0]) > 0.001 || abs($die_height - [lindex $frozen_die 1]) > 0.001} {
   fail "die is [format %.3f $die_width] x [format %.3f $die_height] um, the frozen outline is [join $frozen_die { x }] um"

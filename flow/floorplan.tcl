@@ -11,47 +11,29 @@ link_design sca
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# AREA
-set cell_area 0.0
-set macros {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    lappend macros $inst
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set macro_master [[lindex $macros 0] getMaster]
-set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
-set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
-set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
-
-# Scan flops, repair buffers and the clock tree come after synthesis, so the
-# synthesized area is scaled up by PLACED_AREA_FACTOR. With the synthesis
-# buffers replaced by repair, a placed run grew 7% from synthesis before the
-# tree. Taps add about 1%.
-set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-set aspect $::env(ASPECT_RATIO)
-set placed_area [expr {$cell_area * $::env(PLACED_AREA_FACTOR) * 1.01}]
-set core_area [expr {($placed_area + $macro_area) / $utilization}]
-
 # OUTLINE
+# The die was sized once at RTL freeze from the synthesized area (Die size in
+# the specification) and is fixed from then on.
+set die_width 138.672
+set die_height 194.130
 set site_width 0.054
 set row_height 0.270
 set margin 1.08
-set width [expr {(2 * $margin * (1 + $aspect) + sqrt(pow(2 * $margin * (1 + $aspect), 2) \
-  - 4 * $aspect * (4 * $margin * $margin - $core_area))) / (2 * $aspect)}]
-set die_width [expr {round($width / (4 * $site_width)) * 4 * $site_width}]
-set die_height [expr {round($die_width * $aspect / $row_height) * $row_height}]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$die_width - $margin}]
 set core_y1 [expr {$die_height - $margin}]
 set core_width [expr {$core_x1 - $core_x0}]
-puts "floorplan: cell area [format %.1f $cell_area] um2, macros [format %.1f $macro_area] um2"
-puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um"
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,8 +1,3 @@
-# FLOORPLAN
-export CORE_UTILIZATION_TARGET = 53
-export ASPECT_RATIO            = 1.4
-export PLACED_AREA_FACTOR      = 1.07
-
 # SCAN
 export SYNC_FIRST_STAGE = */meta_q*
 
