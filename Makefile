@@ -31,9 +31,14 @@ test:
 
 # CONTENT STAMPS
 # A stage reruns when the content of an input changes, not its time stamp.
+# Settings given on make's command line are stamped by their values.
 $(HASHES)/%.md5: % FORCE
 	@mkdir -p $(dir $@)
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+$(HASHES)/%.settings: FORCE
+	@mkdir -p $(dir $@)
+	@echo '$(SETTINGS_$*)' | cmp -s - $@ || echo '$(SETTINGS_$*)' > $@
 
 # SETTINGS FOR OWN STAGES
 # Kit files come from the platform as ORFS resolves it for flow/config.mk.
@@ -75,19 +80,19 @@ $(FLOW)/3_pdn.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/2_floorplan.odb flow/pd
 pdn: $(FLOW)/3_pdn.odb
 
 # SCAN
-$(FLOW)/4_scan.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/3_pdn.odb flow/scan.tcl flow/load.tcl flow/settings.mk)
+$(FLOW)/4_scan.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/3_pdn.odb flow/scan.tcl flow/bus_place.tcl flow/load.tcl flow/settings.mk)
 	$(STAGE_ENV) $(call OPENROAD,4_scan) flow/scan.tcl
 
 scan: $(FLOW)/4_scan.odb
 
 # PLACEMENT
-$(FLOW)/5_place.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/4_scan.odb flow/place.tcl flow/load.tcl flow/sca_func.sdc flow/settings.mk)
+$(FLOW)/5_place.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/4_scan.odb flow/place.tcl flow/bus_place.tcl flow/load.tcl flow/sca_func.sdc flow/settings.mk)
 	$(STAGE_ENV) $(call OPENROAD,5_place) flow/place.tcl
 
 place: $(FLOW)/5_place.odb
 
 # SETTINGS FOR CLOCK TREE, ROUTING AND GDS
-ROUTE_VARS := BC_NLDM_LIB_FILES ADDITIONAL_LIBS FILL_CELLS GDS_FILES KLAYOUT_TECH_FILE
+ROUTE_VARS := BC_NLDM_LIB_FILES TC_NLDM_LIB_FILES ADDITIONAL_LIBS FILL_CELLS GDS_FILES KLAYOUT_TECH_FILE
 
 $(FLOW)/route.env: $(call hash,flow/config.mk)
 	@mkdir -p $(FLOW)
@@ -95,17 +100,24 @@ $(FLOW)/route.env: $(call hash,flow/config.mk)
 
 ROUTE_ENV = set -a && . ./$(FLOW)/route.env && set +a && $(STAGE_ENV)
 
-.PHONY: cts groute route final gds
+.PHONY: cts groute route eco final gds
 
 # CLOCK TREE
-$(FLOW)/6_cts.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/5_place.odb flow/cts.tcl flow/sca_func.sdc flow/settings.mk)
+$(FLOW)/6_cts.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/5_place.odb flow/cts.tcl flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc flow/settings.mk)
 	$(ROUTE_ENV) $(call OPENROAD,6_cts) flow/cts.tcl
 
 cts: $(FLOW)/6_cts.odb
 
 # GLOBAL ROUTE AND REPAIR
-$(FLOW)/7_groute.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/6_cts.odb flow/groute.tcl flow/sca_func.sdc flow/settings.mk)
-	$(ROUTE_ENV) $(call OPENROAD,7_groute) flow/groute.tcl
+# Repair at global route aims above zero by the difference between the
+# estimate and the extraction measured on the routed layout.
+SETUP_MARGIN ?= 30
+HOLD_MARGIN  ?= 7
+SETTINGS_groute = $(SETUP_MARGIN) $(HOLD_MARGIN)
+
+$(FLOW)/7_groute.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/6_cts.odb flow/groute.tcl flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc flow/settings.mk) \
+  $(HASHES)/groute.settings
+	$(ROUTE_ENV) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) $(call OPENROAD,7_groute) flow/groute.tcl
 
 groute: $(FLOW)/7_groute.odb
 
@@ -120,8 +132,26 @@ $(FLOW)/7_route.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/7_groute.odb flow/rou
 
 route: $(FLOW)/7_route.odb
 
+# POST-ROUTE ECO
+# Repair on extracted parasitics, then a detailed route of the nets whose
+# cells changed. The margins cover the change that the new wires bring.
+ECO_SETUP_MARGIN ?= 3
+ECO_HOLD_MARGIN  ?= 3
+SETTINGS_eco = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN)
+
+$(FLOW)/7_route.spef: $(call hash,$(FLOW)/stage.env $(FLOW)/7_route.odb flow/extract.tcl)
+	$(STAGE_ENV) EXTRACT_DB=$(FLOW)/7_route.odb EXTRACT_SPEF=$@ $(call OPENROAD,7_extract) flow/extract.tcl
+
+$(FLOW)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_route.odb $(FLOW)/7_route.spef flow/eco.tcl flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
+  $(HASHES)/eco.settings
+	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  /usr/bin/time -f '7_eco %e s' -a -o $(FLOW)/times.txt \
+	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW)/logs/7_eco.log flow/eco.tcl
+
+eco: $(FLOW)/7_eco.odb
+
 # FILL
-$(FLOW)/8_final.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_route.odb flow/finish.tcl flow/sca_func.sdc)
+$(FLOW)/8_final.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_eco.odb flow/finish.tcl flow/corners.tcl flow/sca_func.sdc)
 	$(ROUTE_ENV) $(call OPENROAD,8_final) flow/finish.tcl
 
 $(FLOW)/8_final.def: $(FLOW)/8_final.odb
@@ -160,22 +190,40 @@ design-report:
 	$(ROUTE_ENV) REPORT_DB=$(FLOW)/8_final.odb REPORT_SPEF=$(FLOW)/8_final.spef REPORT_DIR=$(FLOW)/reports REPORT_CORNER=fast \
 	  $(call OPENROAD,report_design_fast) flow/report_design.tcl
 
+# HOLD BUFFERS
+# Where the hold buffers of the tree stage and of the final layout sit, by
+# unit, pin, clock branch and skew.
+.PHONY: hold-report
+hold-report:
+	$(ROUTE_ENV) REPORT_DB=$(FLOW)/6_cts.odb REPORT_DIR=$(FLOW)/reports/hold_cts \
+	  $(call OPENROAD,report_hold_cts) flow/report_hold_buffers.tcl
+	$(ROUTE_ENV) REPORT_DB=$(FLOW)/8_final.odb REPORT_SPEF=$(FLOW)/8_final.spef REPORT_DIR=$(FLOW)/reports/hold_final \
+	  $(call OPENROAD,report_hold_final) flow/report_hold_buffers.tcl
+
 # HAND-OFF VIEWS
-# Each view of the final database comes from its own session. The timing
-# models need the extracted parasitics, and the GDS, SPEF and SDC are copies.
+# Each view of the final database comes from its own session, and each timing
+# model from a session with its own corner's libraries only. The models are
+# written from the hand-off SDC, so the SDC sessions come first. The GDS and
+# the SPEF are copies.
 VIEW_DIR ?= $(FLOW)/views
 VIEW_ENV = $(ROUTE_ENV) VIEW_DB=$(FLOW)/8_final.odb VIEW_SPEF=$(FLOW)/8_final.spef VIEW_DIR=$(VIEW_DIR)
 
-.PHONY: views
+.PHONY: views views-check
 views: gds
 	$(VIEW_ENV) VIEW=lef $(call OPENROAD,views_lef) flow/views.tcl
 	$(VIEW_ENV) VIEW=netlist $(call OPENROAD,views_netlist) flow/views.tcl
+	$(VIEW_ENV) VIEW=sdc VIEW_MODE=func $(call OPENROAD,views_sdc_func) flow/views.tcl
+	$(VIEW_ENV) VIEW=sdc VIEW_MODE=shift $(call OPENROAD,views_sdc_shift) flow/views.tcl
 	$(VIEW_ENV) VIEW=liberty VIEW_CORNER=slow $(call OPENROAD,views_slow) flow/views.tcl
 	$(VIEW_ENV) VIEW=liberty VIEW_CORNER=typical $(call OPENROAD,views_typical) flow/views.tcl
 	$(VIEW_ENV) VIEW=liberty VIEW_CORNER=fast $(call OPENROAD,views_fast) flow/views.tcl
 	cp $(FLOW)/8_final.spef $(VIEW_DIR)/sca.spef
-	cp $(SDC_FUNC) $(VIEW_DIR)/sca.sdc
 	cp $(FLOW)/8_final.gds $(VIEW_DIR)/sca.gds
+
+# READ-BACK OF THE VIEWS
+# This reads the views as they stand and never rebuilds them.
+views-check:
+	$(ROUTE_ENV) $${PYTHON_EXE:-python3} flow/check_views.py --views $(VIEW_DIR)
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS, then the command and the own
@@ -199,6 +247,18 @@ DENSITY_IMAGE ?= $(BUILD)/sca_density.png
 image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(IMAGE_DB) IMAGE=$(IMAGE) DENSITY_IMAGE=$(DENSITY_IMAGE) \
 	  openroad -no_init -no_splash -exit flow/image.tcl
+
+# UNIT MAP
+# A README-size picture of the unit regions, macro columns and pin edges. It
+# reads the database as it stands and never rebuilds it.
+UNIT_DB   ?= $(FLOW)/8_final.odb
+UNIT_DUMP ?= $(BUILD)/unit_map.csv
+UNIT_MAP  ?= $(BUILD)/unit_map.png
+
+.PHONY: unit-map
+unit-map:
+	$(STAGE_ENV) UNIT_DB=$(UNIT_DB) UNIT_DUMP=$(UNIT_DUMP) openroad -no_init -no_splash -exit flow/unit_map.tcl
+	python3 flow/unit_map.py $(UNIT_DUMP) $(UNIT_MAP)
 
 clean:
 	rm -rf $(BUILD)

@@ -622,7 +622,7 @@ Macro columns
 No column holds more than four macros, so the tallest is 112 um and leaves
 39.5 um of the core height at the nominal size. The macros of a column abut,
 so there is no gap to block. Each column is centred on the middle of the core
-height, with its banks in ascending order from the south.
+height, with its banks in ascending order from the north (bank 0 at the top).
 
 .. list-table::
    :header-rows: 1
@@ -682,11 +682,13 @@ region and the channel in the ratio of their estimated logic, 38 to 26.
      - 93.6 to 107.6
      - readout, registers and synchronizers, bus pipeline
 
-The x positions are those of the nominal die. At the final die the same rule
-gives them, with the east region kept at 14 um. The bus has no logical tie to
-the block, so it crosses the east region, where there is least logic. Stage 1
-is placed near the north edge and stage 2 near the south edge, about 145 um
-apart.
+The x positions are those of the nominal die. At the final die the west
+region starts the power column at 38% of the core width and the channel takes
+26% of it, which leaves 24.0 um to the east region (power column at x =
+52.974 um, column B at 105.192 um). The bus has no logical tie to the block,
+so it crosses the east region, where there is least logic. Stage 1 is placed
+under the north pins and stage 2 over the south pins, each register in line
+with its own pin, about 170 um apart.
 
 Pins
 ~~~~
@@ -863,7 +865,7 @@ passes four flops, and each direction is bounded to one ``clk`` period
 (813.8 ps) with clock latencies ignored. Hold at the macro inputs is covered
 under Clock tree.
 
-The milestone for the RTL is placed timing at SS, with scan flops, clock
+The RTL freeze criterion is placed timing at SS, with scan flops, clock
 gates, 5% OCV and uncertainty, within 5% of the period (41 ps). SLVT cells
 stay at most 25% of all cells.
 

@@ -1,16 +1,4 @@
-set_thread_count $::env(NUM_CORES)
-
-# CORNERS
-# Hold is repaired at the fast corner in the same session. The macro has a
-# typical view only, which both corners read.
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty -corner fast $lib
-}
-
+source $::env(FLOW_SCRIPTS)/corners.tcl
 read_db $::env(FLOW_DIR)/5_place.odb
 read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -20,6 +8,10 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
+# The platform bars the kit's delay cells with the other xp cells. Hold
+# repair with BUFx2 alone put 1,300 buffers on the bus inputs of route-7a
+# and overflowed global route there, so the delay cells are allowed.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # MACRO CLOCK PINS OFF THE TREE
 set block [ord::get_db_block]
@@ -37,7 +29,11 @@ foreach macro $macros {
 
 # CLOCK TREE
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+# The H-tree stops at an average of 15 sinks a branch, and without clusters a
+# leaf buffer of the merge's gated clock drove 25 flops against the SDC's
+# fanout limit of 24. Clusters of at most 20 sinks keep every buffer under it.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 50 \
+  -repair_clock_nets \
   -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -230,6 +226,28 @@ foreach {iterm stages} $early_pins {
   puts "port register: [[$iterm getInst] getName] delayed by $stages buffers"
 }
 
+# CLOCK FANOUT
+# Repair leaves clock nets alone, so a tree buffer over the SDC's fanout
+# limit would reach sign-off.
+set max_fanout 24
+set overloaded 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > $max_fanout} {
+    puts "cts: clock net [$net getName] drives $loads loads"
+    incr overloaded
+  }
+}
+if {$overloaded} {
+  error "cts: $overloaded clock nets over the fanout limit of $max_fanout"
+}
+
 # LEGALIZE THE TREE
 detailed_placement
 
@@ -245,13 +263,17 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # SETUP AND HOLD REPAIR
+# Cells that repair left alone stay in place while the repaired ones are
+# legalized, and hold is repaired after setup's placement changes.
+source $::env(FLOW_SCRIPTS)/legalize.tcl
+set before [cell_snapshot]
 repair_timing -setup -setup_margin 5 -repair_tns 20 -max_utilization 75
-repair_timing -hold -hold_margin 5 -max_utilization 75
-
-# DETAILED PLACEMENT
-detailed_placement
+legalize_repaired $before
 optimize_mirroring
-global_connect
+estimate_parasitics -placement
+set before [cell_snapshot]
+repair_timing -hold -hold_margin 5 -max_utilization 75
+legalize_repaired $before
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -1,14 +1,5 @@
-set_thread_count $::env(NUM_CORES)
-
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty -corner fast $lib
-}
-
-read_db $::env(FLOW_DIR)/7_route.odb
+source $::env(FLOW_SCRIPTS)/corners.tcl
+read_db $::env(FLOW_DIR)/7_eco.odb
 
 # FILL
 # Decap cells are left out, because after routing they can break spacing to
@@ -23,10 +14,13 @@ write_db $::env(FLOW_DIR)/8_final.odb
 write_def $::env(FLOW_DIR)/8_final.def
 
 # EXTRACTION
+# The platform's RC file also sets the via resistances, which the technology
+# LEF leaves out.
+source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FLOW_DIR)/8_final.spef
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   read_spef -corner $corner $::env(FLOW_DIR)/8_final.spef
 }
 
@@ -35,14 +29,16 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   read_spef -corner $corner $::env(FLOW_DIR)/8_final.spef
 }
 
 # REPORTS
 set report $::env(FLOW_DIR)/reports/8_final.txt
 report_checks -path_delay max -scenes slow -format end -group_path_count 1 -digits 1 > $report
-report_checks -path_delay min -scenes fast -format end -group_path_count 1 -digits 1 >> $report
+foreach corner {typical fast} {
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1 -digits 1 >> $report
+}
 report_tns -digits 1 >> $report
 report_clock_skew -digits 1 >> $report
 report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \

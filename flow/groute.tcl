@@ -1,13 +1,4 @@
-set_thread_count $::env(NUM_CORES)
-
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty -corner fast $lib
-}
-
+source $::env(FLOW_SCRIPTS)/corners.tcl
 read_db $::env(FLOW_DIR)/6_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -16,6 +7,10 @@ set_propagated_clock [all_clocks]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
+# The platform bars the kit's delay cells with the other xp cells. Hold
+# repair with BUFx2 alone put 1,300 buffers on the bus inputs of route-7a
+# and overflowed global route there, so the delay cells are allowed.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set report_dir $::env(FLOW_DIR)/reports
 file mkdir $report_dir
 
@@ -45,16 +40,35 @@ report_checks -path_delay max -scenes slow -format end -group_path_count 1 -digi
 report_checks -path_delay min -scenes fast -format end -group_path_count 1 -digits 1
 
 # REPAIR AT GLOBAL ROUTE
+# Repair aims above zero by the amount that extraction of the routed layout
+# took from the estimate (SETUP_MARGIN, HOLD_MARGIN in ps). Cells that repair
+# left alone stay where they are, so that the legalization after each repair
+# moves no neighbour and reroutes no other net. Hold is repaired last, after
+# the setup repair's placement changes.
+source $::env(FLOW_SCRIPTS)/legalize.tcl
 global_route -start_incremental
-repair_design -max_utilization 75
-repair_timing -setup -setup_margin 5 -repair_tns 20 -max_utilization 75
-repair_timing -hold -hold_margin 5 -max_utilization 75
-detailed_placement
+set before [cell_snapshot]
+# On route-6 the estimate was 28 ps light on the worst 50 setup endpoints,
+# most of them x1 flops on long nets. Slew and load margins keep such
+# drivers off long nets.
+repair_design -slew_margin 20 -cap_margin 20 -max_utilization 75
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 20 -max_utilization 75
+legalize_repaired $before
 global_route -end_incremental -congestion_report_file $report_dir/7_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+
+global_route -start_incremental
+set before [cell_snapshot]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization 75
+legalize_repaired $before
+global_route -end_incremental -congestion_report_file $report_dir/7_congestion_hold.rpt
 global_connect
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -format end -group_path_count 1 -digits 1
-report_checks -path_delay min -scenes fast -format end -group_path_count 1 -digits 1
+foreach corner {slow typical fast} {
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 1 -digits 1
+}
 report_tns -digits 1
 
 # Setup that is still missed by more than 5% of the period after repair is

@@ -28,7 +28,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRID
 # The register files have their supply on M4 rails, so M5 straps cross each
-# of them and join the core grid's M6.
+# of them and join the core grid's M6. At a 2.16 um pitch the power bank 1
+# macro read 3.1% of drop on VDD and 3.2% on VSS in sign-off, so the pitch is
+# halved. Signals cross the macro columns on M6, so M5 over them costs little.
 set macro_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -37,7 +39,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_cells] \
   -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -29,6 +29,11 @@ remove_buffers
 # stalled for over ten minutes in the first iteration. Timing is repaired
 # after placement instead.
 global_placement -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# BUS PIPE
+source $::env(FLOW_SCRIPTS)/bus_place.tcl
+puts "place: [place_bus_registers] bus registers placed under their pins"
+
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 

@@ -88,6 +88,8 @@ foreach inst $flops {
 # A quadratic placement is enough to order the chains, and the placement
 # stage starts again from scratch.
 global_placement -skip_nesterov_place
+source $::env(FLOW_SCRIPTS)/bus_place.tcl
+place_bus_registers
 
 # CHAINS
 # Flops are ordered along horizontal bands, alternating direction, and the

@@ -23,6 +23,11 @@ step make scan-sim SCAN_DATABASE=8_final SCAN_SIM_DIR=build/scan_sim_final NUM_C
 step make bus-sim NUM_CORES=$NUM_CORES
 step make loops NUM_CORES=$NUM_CORES
 step make design-report NUM_CORES=$NUM_CORES
+step make hold-report NUM_CORES=$NUM_CORES
+
+# HAND-OFF VIEWS
+step make views NUM_CORES=$NUM_CORES
+step make views-check NUM_CORES=$NUM_CORES
 
 echo "sign-off: $verdict"
 finish
