@@ -26,3 +26,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 813.8
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
+
+# Yosys writes the buffers that join aliased kept wires in an order that
+# follows the process environment, so another checkout path gave another
+# instance order and another placement. Aliases stay assign statements,
+# which OpenROAD merges on reading.
+export SYNTH_INSBUF           = 0
+# No source paths are written into the netlist.
+export SYNTH_REPEATABLE_BUILD = 1

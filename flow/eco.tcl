@@ -164,9 +164,7 @@ if {![dict size $touched]} {
 # The routed database keeps the guides of every net, and the router routes
 # every net that has guides, so only the nets to route keep theirs. A net
 # that the router routes gets a new wire, so the wire's id and its count of
-# entries tell which nets it touched. Should the router still stop on a pin
-# without access, that pin's cell joins the nets to route and the router
-# runs again.
+# entries tell which nets it touched.
 proc wire_key {wire} {
   return [list [$wire getId] [$wire count]]
 }
@@ -178,41 +176,19 @@ foreach net [$block getNets] {
   }
 }
 
-set attempt 0
-while {1} {
-  incr attempt
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
-  global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
-  foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]]} {
-      $net clearGuides
-    }
-  }
-  set route_log $report_dir/7_eco_route_$attempt.log
-  log_begin $route_log
-  set failed [catch {detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1} message]
-  log_end
-  if {!$failed} break
-  set file [open $route_log]
-  set text [read $file]
-  close $file
-  if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text -> inst_name]} {
-    error "eco: detailed route failed: $message"
-  }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "eco: detailed route stopped on a pin of $inst_name, which is not in the database"
-  }
-  lappend summary "eco: the router found no access to a pin of $inst_name, whose nets are routed again"
-  puts [lindex $summary end]
-  touch_nets $inst
-  global_route -start_incremental
 }
+global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]]} {
+    $net clearGuides
+  }
+}
+detailed_route -output_drc $report_dir/7_eco_drc.rpt -verbose 1
 
 set violations [drt::detailed_route_num_drvs]
 set rerouted 0
@@ -224,7 +200,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-lappend summary "eco: the router changed the wires of $rerouted nets in $attempt runs, $violations violations left"
+lappend summary "eco: the router changed the wires of $rerouted nets, $violations violations left"
 puts [lindex $summary end]
 write_summary $summary
 

@@ -26,9 +26,10 @@ set repair_margin [expr {[info exists ::env(REPORT_HOLD_MARGIN)] ? double($::env
 # HOLD BUFFERS
 # repair_timing -hold names every buffer it inserts hold<N>, in the hierarchy
 # of the net it splits. RTL names such as u_srs_in/hold_clk do not end in a
-# bare number, so they are not taken.
+# bare number, so they are not taken. Repair uses BUFx2 and the kit's delay
+# cells (HB*).
 set hold_cells {}
-foreach cell [get_cells -hierarchical -filter "ref_name =~ BUF*" *] {
+foreach cell [get_cells -hierarchical -filter "ref_name =~ BUF* || ref_name =~ HB*" *] {
   set name [get_full_name $cell]
   if {[regexp {(^|/)hold[0-9]+$} $name]} {
     dict set hold_cells $name $cell
@@ -554,7 +555,7 @@ set heading [list \
   "parasitics: $parasitics" \
   "libraries: BC_NLDM_LIB_FILES (FF) and ADDITIONAL_LIBS" \
   "constraints: $::env(SDC_FUNC), clock tree built, propagated clocks, scan_en and test_mode released as in repair" \
-  "hold buffers: cells named hold<N> with a BUF master, the names that repair_timing -hold gives ($masters)" \
+  "hold buffers: cells named hold<N> with a BUF or HB master, the names that repair_timing -hold gives ($masters)" \
   [format "chains: %d of %d buffers, %d traced on the worst paths of their endpoints and %d on their own" \
     [dict size $chains] $total_buffers $traced_together [expr {[dict size $traced] - $traced_together}]] \
   "chain: hold buffers joined output to input, so any other cell ends it and one path can hold several chains" \
