@@ -1,44 +1,151 @@
 Integration notes
 =================
 
-The baseband chip carries two copies of ``sca``, one for each 100 MHz
-carrier. The copies share nothing. Each is a flat hard macro with its signal
-pins on M4 and M5 and its supply pins on M9.
+``sca`` is a flat ASAP7 hard macro of 138.672 x 194.130 um. The outline has
+been fixed since RTL freeze. The baseband chip carries two copies, one for
+each 100 MHz carrier, and both are instances of the same views. The copies
+share nothing. Each has its own clock, reset, AHB-Lite and supply pins, and
+each carries the downlink antenna bus of its own carrier.
 
-Clocks and resets
------------------
+Layout figures name the run that made them. ``route-7`` is the latest
+layout, and it is not signed off (README).
+
+Outline and pins
+----------------
+
+The views are written in R0 with the origin at the lower left corner of the
+die. Signal pins are 0.24 um long at the die edge, on M4 on the west and
+east edges and on M5 on the north and south edges. No signal pin uses M6 or
+M7, although the floorplan allows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 52 10 28
+
+   * - edge
+     - ports
+     - pins
+     - position on route-7 (um)
+   * - west
+     - ``s_axis_srs_*`` spread over the edge in two halves, ``clk`` and
+       ``rst_n`` between them
+     - 268
+     - ``clk`` y = 96.6, ``rst_n`` y = 97.6
+   * - east
+     - ``s_ahb_*`` below the middle, ``hclk`` in the middle, ``cov_*`` above
+     - 241
+     - ``hclk`` y = 97.1
+   * - north
+     - ``dl_in_*``
+     - 265
+     - x = 114.6 to 137.6
+   * - south
+     - ``dl_out_*`` under the ``dl_in_*`` pins, ``scan_*`` and ``test_mode``
+       at the west end
+     - 283
+     - bus x = 114.6 to 137.6, scan x = 2.3 to 11.7
+
+Every ``dl_out_*`` pin lies at the same x as the ``dl_in_*`` pin of the same
+bit, so the chip can route the antenna bus straight through the block. The
+LEF blocks M1 to M9 over the whole outline, so the chip routes over the block
+on no layer and meets it only at its pins.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the M9 straps of the block's mesh. There are seven of
+each, 1.6 um wide at a pitch of 21.6 um, every ``VDD`` strap 0.4 um east of a
+``VSS`` strap, and they run from y = 1.071 to 193.059 um. The M8 straps under
+them belong to the block's mesh and carry no pin, so the chip's grid lands
+on the M9 straps.
+
+The block takes 3% of the supply per rail as its share of the static IR drop,
+which is 21 mV at 0.7 V. The share is measured from the M9 pins at the typical
+corner, with the power of the sustained workload. The specification's
+requirements assume 2 mW per register-file macro. Our analysis is stricter,
+because it counts the register file's own Liberty power on its two clock pins
+(about 6.7 mW a macro at 1228.8 MHz) and adds the specified 2 mW on top. The
+chip's drop down to the M9 pins adds to the block's share, so the chip's grid
+must stay within the rest of the chip's budget.
 
 .. list-table::
    :header-rows: 1
 
-   * - pin
+   * - figure
+     - value
+     - run
+   * - static drop on ``VDD``
+     - 2.70% (18.9 mV)
+     - route-7
+   * - static drop on ``VSS``
+     - 2.72% (19.1 mV)
+     - route-7
+   * - power on the sustained workload at TT
+     - 105.11 mW
+     - route-7
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 26 20 18 18
+
+   * - clock
      - edge
-     - requirement
+     - frequency
+     - uncertainty in the block's SDC (setup, hold)
+     - insertion at SS (min to max)
+     - insertion at FF (min to max)
    * - ``clk``
      - west
-     - 1228.8 MHz (813.8 ps). It must run while either reset is asserted.
+     - 1228.8 MHz (813.8 ps)
+     - 25 ps, 8 ps
+     - 340.6 to 416.5 ps
+     - 199.9 to 257.5 ps
    * - ``hclk``
      - east
-     - 400 MHz, asynchronous to ``clk``. It must run while either reset is
-       asserted.
-   * - ``rst_n``
-     - west
-     - Asserted asynchronously, low for at least 16 ``clk`` cycles.
-   * - ``s_ahb_hresetn``
-     - east
-     - Released synchronously to ``hclk`` as AHB-Lite defines it, and sampled
-       low on at least two ``hclk`` edges.
+     - 400 MHz (2.5 ns), asynchronous to ``clk``
+     - 75 ps, 8 ps
+     - 126.2 to 127.0 ps
+     - 70.9 to 71.7 ps
+
+Both clocks run at 100 MHz in scan shift. Every crossing between them is
+inside the block, so the chip needs no relation between the two. The
+insertion is counted from the clock pin to the register clock pins (``make
+design-report`` on ``route-7``, extracted, midpoint of early and late
+arrival), and the timing models carry it as the minimum and maximum clock tree path of each
+clock pin. The chip should reach the ``clk`` and ``hclk`` pins earlier than
+its own registers by the block's mean insertion, so that the registers on
+both sides of a port are clocked together, as the port budgets assume.
+
+Resets
+------
+
+``rst_n`` resets the core. It is asserted asynchronously and is synchronized
+inside the block in both clock domains, so the chip times it as an
+asynchronous input. It must be held low for at least 16 ``clk`` cycles with
+``clk`` and ``hclk`` running. After its release the block clears its banks,
+sets INIT_DONE in STATUS at the 66th ``clk`` edge, accepts a readout request
+from the 68th edge and an SRS beat from the 71st.
+
+``s_ahb_hresetn`` resets the AHB-Lite slave only. It is released
+synchronously to ``hclk``, as AHB-Lite defines it, and must be sampled low on
+at least two ``hclk`` edges with ``clk`` running. While it is low,
+``s_ahb_hreadyout`` is high and ``s_ahb_hresp`` is low through a
+combinational path from the pin.
 
 Shorter reset pulses can make the core serve the last register access again.
-After ``rst_n`` rises the block clears its banks for 64 cycles and shows
-INIT_DONE in STATUS, and only then accepts SRS vectors and readout requests.
+No port accepts a transfer while the logic behind it is in reset. The
+downlink bus has no reset and runs through both resets.
 
-Port timing
------------
+Port budgets
+------------
 
-Every budget counts from the mean clock arrival at the block's port
-registers. The block is timed with a BUFx2_ASAP7_75t_L driving each input and
-a load of 5 fF on each output.
+The specification's budgets count from the mean clock arrival at the block's
+port registers. The block is timed with a BUFx2_ASAP7_75t_L driving each
+input and 5 fF on each output, and the minimum outside delay is 0 on every
+port.
 
 .. list-table::
    :header-rows: 1
@@ -68,33 +175,131 @@ a load of 5 fF on each output.
      - ``clk`` and ``hclk`` at 100 MHz
      - 4 ns
 
-The downlink bus pins lie in the same order on the north and south edges, so
-the chip can route the antenna bus straight through the block. They span the
-east region, from x = 114.6 to 137.7 um on the frozen outline of 138.672 x
-194.130 um, clear of the macros. Its latency is
-exactly two ``clk`` cycles and it has no reset, so it carries traffic while
-the core is in reset.
+Downlink bus
+------------
 
-Power
------
-
-``VDD`` and ``VSS`` are M9 straps of the block's mesh. The block's own static
-drop is budgeted at 3% per rail from those pins, with 2 mW added for each
-macro on top of its Liberty power. The chip's drop to the pins adds to it, so
-the chip must keep its share below the rest of its own budget.
+``dl_out_data``, ``dl_out_valid`` and ``dl_out_side`` equal ``dl_in_data``,
+``dl_in_valid`` and ``dl_in_side`` of exactly two ``clk`` cycles earlier,
+because the front end aligns antenna timing on this latency. The two register
+stages have no reset, so the outputs are unknown for the first two cycles after
+power-up. In shift mode the bus registers are on the scan chains and the
+outputs show chain data.
 
 Test
 ----
 
-Eight scan chains shift at 100 MHz with ``scan_en`` and ``test_mode`` high:
-chains 0 to 6 on ``clk`` and chain 7 on ``hclk``. Every flop is a scan flop
-with an inverted output, so each chain inverts once per flop. ``scan_out`` is
-low while ``scan_en`` is low. ``test_mode`` opens every clock gate.
+Eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
+hold the ``clk`` flops and chain 7 the ``hclk`` flops. They shift at 100 MHz
+while ``scan_en`` and ``test_mode`` are high. Every flop is a scan flop with
+an inverted output, so a chain with an odd number of flops returns its data
+inverted. ``scan_out`` is low while ``scan_en`` is low, and ``test_mode``
+opens every clock gate. In functional mode the chip holds ``scan_en`` and
+``test_mode`` low. The register-file contents are not on the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - length (flops)
+   * - 0 to 6
+     - ``clk``
+     - 1,958 or 1,959 (13,708 in all)
+   * - 7
+     - ``hclk``
+     - 28
+
+Two copies
+----------
+
+Each copy decodes a 4 KB AHB-Lite window (``s_ahb_haddr[11:2]``), so the
+chip gives each its own slot. The ID register reads 0x5CA00103 in both, and
+software tells them apart by address. Each copy keeps its own IR-drop share
+from its own M9 pins.
 
 Hand-off views
 --------------
 
-The GDS, LEF, Liberty at SS, TT and FF, final netlist, SPEF and SDC are
-built by the flow once the layout is routed. The layout has been taken to
-placement so far (run records in ``runs/``), so none of these views exists
-yet.
+``make views`` writes the views from the final database, each in a session
+of its own, and ``make views-check`` reads each one back with the tool that
+a chip team uses it with and writes ``check_views.txt`` beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - file
+     - view
+     - use and read-back
+   * - ``sca.gds``
+     - layout
+     - Chip stream-out and DRC, read by KLayout. It is a copy of the final
+       GDS. It holds the filler cells that the flow places, and no metal
+       fill, because the flow has no fill step. The register file
+       ``fakeregfile_64x64`` is an empty cell, because the kit ships no
+       layout for it.
+   * - ``sca.lef``
+     - abstract
+     - Chip floorplan, placement and routing, read by OpenROAD
+       ``read_lef``. It holds the pins, the M9 supply pins and an
+       obstruction over the outline on every layer the block uses.
+   * - ``sca_slow.lib``, ``sca_typical.lib``, ``sca_fast.lib``
+     - timing models at SS, TT and FF
+     - Chip timing, read by OpenSTA ``read_liberty``.
+   * - ``sca.v``
+     - final netlist
+     - Chip netlist simulation and flat timing, read by OpenSTA
+       ``read_verilog`` and linked with the kit's libraries. Tap and filler
+       cells are left out.
+   * - ``sca.spef``
+     - extracted parasitics
+     - Flat timing with ``sca.v``, read by OpenSTA ``read_spef``.
+   * - ``sca_func.sdc``, ``sca_shift.sdc``
+     - constraints by mode
+     - Flat timing of ``sca.v`` with ``sca.spef``, read by OpenSTA
+       ``read_sdc``. The timing tool writes them, with every port delay
+       referred to the clock pin of the register nearest the mean arrival,
+       so they source no script.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model comes from a session with only its own corner's libraries, from
+the functional SDC and the extracted parasitics. It carries:
+
+- setup and hold constraints from each data input to ``clk`` or ``hclk``
+- clock-to-output delays and output transitions against the output load
+- a combinational arc from ``s_ahb_hresetn`` to ``s_ahb_hreadyout`` and
+  ``s_ahb_hresp``
+- the insertion of ``clk`` and ``hclk`` as minimum and maximum clock tree
+  paths
+- the pin capacitances, and ``VDD`` and ``VSS`` as supply pins
+
+It leaves out:
+
+- OCV. The models carry no derate, so the chip applies its own to them. On
+  the views of route-7 the block's 5% derate took up to 55 ps of setup slack
+  from an SRS input at SS that the model does not show.
+- The drivers of the clock pins. The models assume an ideal edge at ``clk``
+  and ``hclk``. The SDC's BUFx2_ASAP7_75t_L on ``clk`` would have added about
+  58 ps at SS and 24 ps at FF to every arc, and the chip's own driver takes
+  its place.
+- The input transition. The constraints are single values taken at an ideal
+  edge on each input. Behind the specified BUFx2_ASAP7_75t_L the model was up
+  to 6.9 ps optimistic for setup and 6.5 ps pessimistic for hold at an SRS
+  input at SS (route-7).
+- The early output paths. The clock-to-output arcs are the late paths, and
+  hold at an output uses them as well. On route-7 this made the model up to
+  18.3 ps optimistic for hold at a covariance output at SS.
+- Scan shift. The models are in functional mode, so ``scan_en``,
+  ``test_mode`` and ``scan_out`` have no arcs. Shift timing uses the netlist
+  with ``sca_shift.sdc``.
+- The exceptions inside the block. The arcs of ``rst_n`` to ``clk`` and
+  ``hclk`` come from the block's wire bound on its synchronizer input, and
+  the chip can leave them untimed like any asynchronous reset.
+- Pins without a path. The unused inputs (``s_ahb_haddr[1:0]``,
+  ``s_ahb_hsize``, ``s_ahb_htrans[0]``, ``s_ahb_hwdata[31:2]``) and the bits
+  of ``s_ahb_hrdata`` that every register reads as a constant have no arcs.
+- Power. The models carry no leakage or internal power. Their cell area is
+  the sum of the cell areas, so the outline comes from the LEF.
+

@@ -137,6 +137,41 @@ A tree with a common trunk for gated and ungated sinks, and scan chains
 ordered by clock gate, are the fixes that this points to. Neither has been
 tried, so the hold buffers stay at about 6% of the cells.
 
+ECO on route-6
+--------------
+
+The trial ECO of ``layout-4`` had given guides to all 93,758 nets, and the
+router then routed every net again over its old wires (919,562 violations at
+40% of the first pass). The routed database keeps the global route's guides
+of every net, and the router routes every net that has guides. ``eco-1`` ran
+``flow/eco.tcl`` on ``route-6`` with the guides of every net cleared except
+those of the nets to route.
+
+.. code-block:: text
+
+   eco before: slow    setup  -55.1 ps, hold    4.1 ps
+   eco before: typical setup  133.5 ps, hold   -3.2 ps
+   eco before: fast    setup  160.3 ps, hold   -6.8 ps
+   eco before: setup TNS -756.5 ps, 72 slew and 0 capacitance violations
+   [INFO RSZ-0038] Inserted 82 buffers in 64 nets.
+   [INFO RSZ-0051] Resized 20 instances: 1 up, 0 up match, 0 down, 19 VT
+   [INFO RSZ-0032] Inserted 187 hold buffers.
+   eco: 18 Vt swaps, 1 cells resized or moved, 269 cells added, 521 nets to route
+
+Repair met the extracted timing on paper: slew repair alone took setup from
+-55.1 to -33.8 ps, and 19 Vt swaps with one upsizing took it to +3.8 ps.
+Track assignment then worked on 2,024 vertical and 1,553 horizontal wires
+only, so the router no longer routed the whole design again. Its passes still
+sweep the whole die, though: the first took 28 minutes on 8 threads (34 GB)
+and left 3,168 violations where new cells stood among the old wires, the
+second 2,481 and then 909. In the third pass the router stopped on
+``u_pwr_bank[1].u_bank/r1_data[1]/SI`` (DRT-1231, a pin without access
+point), on a net that it had found routed and therefore had given no pin
+access. The ECO stage now routes again the nets of every cell beside a
+changed cell (within 1 um in its row and the rows next to it: 3,570 cells
+and 6,522 nets on ``route-6``). That version ran on ``route-7`` only
+(``eco-7`` below).
+
 Changes ahead of route-7
 ------------------------
 
@@ -188,3 +223,220 @@ needed four to five BUFx2 hold buffers, where the placer's long wires had
 given that delay before. ``route-7c`` spreads the registers to a quarter of
 their band and allows the kit's delay cells (HB1xp67 to HB4xp67), which the
 platform bars with the other xp cells, for hold repair.
+
+Repeatability
+-------------
+
+The same RTL and settings had placed 84,328 cells on one machine and 84,446
+on another, and 84,084 against 83,995 across two checkouts. Run
+``repeat-1`` built synthesis and placement in two clones of the repository at
+different paths, and in the same clone more than once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - synthesized netlist
+     - placement
+   * - two clones, default settings
+     - 73,145 cells in both, files differ
+     - not compared
+   * - one clone, twice, one Yosys thread
+     - equal
+     - equal
+   * - one clone, placement at 4 and at 2 threads
+     - same netlist
+     - equal, to the byte of the database
+   * - two clones, one Yosys thread, no source paths
+     - files differ
+     - not compared
+   * - two clones, ``SYNTH_INSBUF = 0`` and no source paths, different
+       environments and thread counts
+     - assign order differs only
+     - equal at every stage through placement (85,209 cells, +2.9 ps)
+
+The OpenROAD stages repeat exactly at any thread count. Synthesis does not:
+with the same RTLIL, Yosys writes the BUFx2 cells that join aliased kept
+wires (1,284 of them in the merge's forgetting carry chain) in an order that
+follows the process environment, so another checkout path, or only another
+environment variable, gives another instance order, and global placement
+starts from it. Without those buffers (``SYNTH_INSBUF = 0``) the aliases stay
+assign statements, which OpenROAD merges on reading, and the databases come
+out equal. The setting goes into the flow after ``route-7``, which was built
+before it, so ``route-7`` itself is not rebuilt exactly by the committed
+flow; the release run rebuilds the layout with it.
+
+route-7
+-------
+
+``route-7`` is the layout of the flow above with the registers at a quarter
+of their band (``route-7c`` in the tries above), built with ``make groute
+BUILD=build/r7 NUM_CORES=8`` from synthesis and ``make route ROUTE_CORES=14``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``route-6``
+     - ``route-7``
+   * - placed cells, setup WNS placed
+     - 84,349, +3.0 ps
+     - 84,448, +5.8 ps
+   * - hold buffers at the tree, at global route
+     - 5,535, 813
+     - 3,540, 972
+   * - global route overflow, extra iterations
+     - 0, 3
+     - 0, 5
+   * - setup and hold at global route after repair (estimate)
+     - -26.8 / -10.3 ps
+     - +10.8 / +7.0 ps (FF), +8.4 ps (TT)
+   * - detailed route passes
+     - 21,934, 1,925, 1,012, 19, 0
+     - 21,598, 1,919, 990, 8, 1, 1, 0
+   * - detailed route time
+     - 95 min on 14 threads
+     - 80 min on 14 threads
+   * - wire, vias
+     - 657,347 um, 922,593
+     - 662,901 um, 908,931
+   * - setup at SS, extracted (WNS, TNS)
+     - -55.1 ps, -756.5 ps
+     - -30.9 ps, -289.0 ps
+   * - hold at TT and FF, extracted
+     - -3.2 ps, -6.8 ps
+     - +7.8 ps, -4.5 ps
+   * - slew violations at SS
+     - 72
+     - 10
+
+The global-route estimate read +10.8 ps and the extraction -30.9 ps, so the
+estimate was 42 ps light on the worst path this time, more than the 28 ps
+measured on ``route-6``. The worst path runs from the SRS input registers
+into the row DFT's twiddle pairs (``u_dft_row/gen_twiddle[2].pair_q[11]``),
+the same kind of long x1-driven net as on ``route-6``.
+
+ECO on route-7
+--------------
+
+``eco-7`` (``make eco BUILD=build/r7 ROUTE_CORES=14``) read the extraction of
+``route-7`` and repaired it on paper:
+
+.. code-block:: text
+
+   eco before: slow    setup  -30.9 ps, hold    9.8 ps
+   eco before: typical setup  137.8 ps, hold    7.8 ps
+   eco before: fast    setup  160.1 ps, hold   -4.5 ps
+   eco before: setup TNS -289.0 ps, 10 slew and 0 capacitance violations
+   [INFO RSZ-0038] Inserted 16 buffers in 14 nets.
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   [INFO RSZ-0032] Inserted 7 hold buffers.
+   eco: 1 Vt swaps, 0 cells resized or moved, 23 cells added, 344 cells beside them, 717 nets to route
+
+The slew repair alone met setup on all but two endpoints. The router then
+took 21 minutes for its first pass (2,900 violations) and about 20 for each
+of the next (1,728, then 807), and stopped in the third with DRT-1231 on the
+scan-enable pins of four flops that no change had touched, among them
+``u_product/beams[126]/SE``. Those pins hang on the scan-enable buffer tree,
+whose nets run across the whole die and were ripped up near the new cells
+without pin access of their own. The stage failed after 53 minutes, so the
+layout was not repaired. The retry that the stage then carried (add the
+cell's nets and route again) never ran, since the router's message did not
+reach the log file it read, and it was taken out.
+
+What the ECO stage still needs: either route again every net that crosses
+the changed regions, not only those of neighbouring cells, or fall back to
+destroying every wire and routing from the kept guides, which costs a full
+detailed route (80 to 95 minutes here).
+
+Sign-off of route-7
+-------------------
+
+With the ECO failed, ``signoff-3`` judged ``route-7`` as routed: its
+``7_eco.odb`` is a copy of ``7_route.odb`` made by hand, and ``make gds``
+then built the final database, fill, extraction and GDS from it. This is the
+one step of the run that the committed flow does not repeat.
+
+``signoff-3`` (``signoff run signoff/sca.toml -D flow=build/r7 -j 12
+--record``, 30 minutes) ended in SIGNOFF FAIL with 24 checks passed: the
+pending rows of ``route-6`` still stood for the classes that ``route-7``
+closes, and one clock pin broke the clock slew limit at TT (65.2 ps against
+60 ps at ``u_select/capture_index[1]/CLK``), which had no row. The lines of
+the checks that changed from ``signoff-2``:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 20 items passed, 763 s
+           fail pending/fanout/*: nothing fails under the pending row sca:electrical:fanout/*: remove the row
+           fail slew/func/SS: 10 pins over; worst u_select/_08831_/A 0.3433 ns (at most 0.32), ...
+   FAIL  slack        33 of 38 items passed, 767 s
+           fail pending/hold/func/TT: nothing fails under the pending row sca:slack:hold/func/TT: remove the row
+           fail setup/func/SS: -0.030898 ns (at least 0), u_srs_in/beat_data[104]$_DFF_P_/QN to
+                u_dft_row/gen_twiddle[2].pair_q[11]$_DFF_P_/D; 24 of 28138 endpoints miss, by 0.289 ns in all
+           fail hold/func/FF: -0.005087 ns (at least 0), scan_in[0] to u_bus_pipe/stage2_q[255]$_DFF_P_/SI;
+                1 of 28133 endpoints miss, by 0.005087 ns in all
+   FAIL  ir           2 of 4 items passed, 947 s
+           fail pending/drop/VDD: nothing fails under the pending row sca:ir:drop/VDD: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``signoff-2`` (``route-6``)
+     - ``signoff-3`` (``route-7``)
+     - cause of the change
+   * - setup at SS
+     - -55.1 ps, 56 endpoints, TNS -756.5 ps
+     - -30.9 ps, 24 endpoints, TNS -289.0 ps
+     - repair margins and locked legalization at global route
+   * - hold at TT
+     - -3.2 ps, 2 endpoints
+     - met
+     - TT loaded where hold is repaired
+   * - hold at FF
+     - -6.8 ps, 69 endpoints
+     - -5.1 ps, 1 endpoint (``scan_in[0]``)
+     - hold repaired after setup's placement changes, 7 ps margin
+   * - slew at SS
+     - 72 bus D pins, worst 429 ps
+     - 10 pins, worst 343 ps, none on the bus
+     - bus registers at their pins
+   * - clock fanout
+     - 25 against 24
+     - met
+     - tree clusters of at most 20
+   * - IR drop, VDD and VSS
+     - 3.11%, 3.20%
+     - 2.70%, 2.72%
+     - macro-grid M5 at half the pitch
+   * - clock slew at TT
+     - met
+     - 65.2 ps on one pin against 60 ps
+     - not found yet; the tree's clusters changed
+   * - hold buffers (final)
+     - 6,348
+     - 4,506 (HB4xp67)
+     - the kit's delay cells allowed
+
+The pending rows of the closed classes are removed and a row is added for
+the clock pin; ``signoff-3b`` ran the four affected checks again on the
+updated rows (``--only slack,electrical,ir,clocks``). Own checks on the final
+database of ``route-7``: ``make loops`` (every bank positive, macro to R1
++123.1 ps and more, ``runs/loops-route-7.rst``), ``make design-report`` (SLVT
+14.78% of cells, port registers -23.2 to +31.2 ps at SS, macro lead 37.4 to
+54.9 ps at SS and 12.6 to 40.0 ps at FF), ``make hold-report`` (4,506 hold
+buffers, 66% of them removable only by a common clock path), ``make
+scan-sim`` (8 of 8 chains), ``make bus-sim`` (pass, zero-delay cell models)
+and ``make unit-map`` (``runs/unit_map_route_7.png``).
+
+What is left
+------------
+
+- The ECO stage's detailed route: see above. Until it routes to the end,
+  setup at SS (-30.9 ps), one FF hold endpoint and 10 slew pins stay open.
+- The estimate is still 42 ps light on the worst path; the margin of 30 ps
+  measured on ``route-6`` did not cover ``route-7``.
+- The macro clock lead reaches 54.9 ps at SS (power bank 2) against its
+  40 ps aim.
+- ``route-7`` was built before the synthesis setting that makes the flow
+  repeat, and before the ECO stage lost its retry.

@@ -175,3 +175,93 @@ Runs
      - pass
      - IR drop 3.11% / 3.20%
      - signoff-1
+   * - estimate-6 (route-6)
+     - timing of the routed netlist on the estimate and on extraction
+     - -26.8 estimate, -55.1 extracted
+     - n/a
+     - -10.3 / -6.8 at FF
+     - n/a
+     - n/a
+     - worst 50 setup endpoints 28.2 ps light on the estimate
+     - closure-1
+   * - hold-report-6 (route-6)
+     - hold buffer trace at FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,348 hold buffers, 69% from launch and capture on separate tree branches
+     - closure-1
+   * - eco-1 (route-6)
+     - ECO repair and detailed route, stopped by the router
+     - -55.1 before, +3.8 after repair
+     - n/a
+     - -6.8 before, +3.0 after repair
+     - n/a
+     - 3,168, 2,481 and 909 violations in three passes, then DRT-1231
+     - 269 cells added, 521 nets routed again
+     - closure-1
+   * - route-7a
+     - placement, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - placement 28 minutes, scan chains across the die
+     - closure-1
+   * - route-7b
+     - global route, failed
+     - n/a
+     - n/a
+     - n/a
+     - 2,421
+     - n/a
+     - north bus band at 80% of its area, 1,304 buffers
+     - closure-1
+   * - repeat-1
+     - synthesis and placement in two clones, repeated
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - placement equal at 2 and 4 threads; synthesis order follows the environment
+     - closure-1
+   * - route-7 (placement, tree, global and detailed route)
+     - GDS, without the ECO
+     - -30.9 (extracted, SS)
+     - -289.0
+     - +7.8 at TT, -4.5 at FF
+     - 0
+     - 0 router violations after seven passes
+     - 84,448 placed cells, 91,526 routed, 662,901 um of wire
+     - closure-1
+   * - eco-7 (route-7)
+     - ECO repair and detailed route, stopped by the router
+     - +5.3 after repair, on paper
+     - n/a
+     - +3.1 after repair, on paper
+     - n/a
+     - 2,900, 1,728 and 807 violations, then DRT-1231
+     - 23 cells added, 717 nets routed again
+     - closure-1
+   * - signoff-3 (route-7)
+     - every check, SIGNOFF OPEN
+     - -30.9
+     - -289.0
+     - -5.1 at FF, TT met
+     - n/a
+     - pass
+     - IR drop 2.70% / 2.72%, 10 slew pins
+     - closure-1
+   * - views-7 (route-7)
+     - hand-off views and their read-back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10 of 10 views read back; models within 7 ps (setup) and 18 ps (hold) of the flat block
+     - views-route-7
