@@ -420,7 +420,17 @@ the checks that changed from ``signoff-2``:
 
 The pending rows of the closed classes are removed and a row is added for
 the clock pin; ``signoff-3b`` ran the four affected checks again on the
-updated rows (``--only slack,electrical,ir,clocks``). Own checks on the final
+updated rows (``--only slack,electrical,ir,clocks``, 26 minutes):
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed, 479 s
+   OPEN  slack        33 of 36 items passed, 480 s
+   PASS  ir           2 of 2 items passed, 852 s
+   OPEN  clocks       14 of 16 items passed, 1531 s
+
+Every miss is now under its row, so the block stands at SIGNOFF OPEN, not
+signed off. Own checks on the final
 database of ``route-7``: ``make loops`` (every bank positive, macro to R1
 +123.1 ps and more, ``runs/loops-route-7.rst``), ``make design-report`` (SLVT
 14.78% of cells, port registers -23.2 to +31.2 ps at SS, macro lead 37.4 to

@@ -265,3 +265,12 @@ Runs
      - n/a
      - 10 of 10 views read back; models within 7 ps (setup) and 18 ps (hold) of the flat block
      - views-route-7
+   * - signoff-3b (route-7)
+     - slack, electrical, ir and clocks on the updated pending rows
+     - -30.9
+     - -289.0
+     - -5.1 at FF
+     - n/a
+     - n/a
+     - three checks open under their rows, IR passes
+     - closure-1

@@ -26,8 +26,8 @@ integration notes are `doc/integration.rst`. Run records are in `runs/`.
 The RTL is frozen at commit 50fb823, and the outline is fixed at 138.672 x
 194.130 um. The frozen RTL has been taken to a routed layout with fill and
 GDS (`route-7`), and a full `signoff run` has judged it in both modes
-(`signoff-3`, then `signoff-3b` on the updated pending rows). The block is
-**not signed off**: setup at SS misses by 30.9 ps, hold at FF by 5.1 ps on
+(`signoff-3`, then `signoff-3b` on the updated pending rows: every miss
+under its row, so SIGNOFF OPEN). The block is **not signed off**: setup at SS misses by 30.9 ps, hold at FF by 5.1 ps on
 one scan input, 10 pins exceed the slew limit and one clock pin the clock
 slew limit. Each miss has a row in `signoff/pending`. Release 1.0 has not
 been made. DRC, LVS, routing, equivalence, the RTL comparison, the gate-level
