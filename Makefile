@@ -248,6 +248,17 @@ image:
 	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(IMAGE_DB) IMAGE=$(IMAGE) DENSITY_IMAGE=$(DENSITY_IMAGE) \
 	  openroad -no_init -no_splash -exit flow/image.tcl
 
+# DOWNLINK BUS SIMULATION AT SS
+# Icarus runs the final netlist with the SDF that OpenSTA writes at SS from
+# the final SPEF, with delays on the bus cone only. This reads the final
+# database as it stands and never rebuilds it.
+BUS_SDF_DIR ?= build/bus_sim_sdf
+
+.PHONY: bus-sim-sdf
+bus-sim-sdf:
+	$(STAGE_ENV) python3 flow/bus_sim_sdf.py --database $(FLOW)/8_final.odb --spef $(FLOW)/8_final.spef \
+	  --work $(BUS_SDF_DIR)
+
 # UNIT MAP
 # A README-size picture of the unit regions, macro columns and pin edges. It
 # reads the database as it stands and never rebuilds it.

@@ -436,8 +436,8 @@ database of ``route-7``: ``make loops`` (every bank positive, macro to R1
 14.78% of cells, port registers -23.2 to +31.2 ps at SS, macro lead 37.4 to
 54.9 ps at SS and 12.6 to 40.0 ps at FF), ``make hold-report`` (4,506 hold
 buffers, 66% of them removable only by a common clock path), ``make
-scan-sim`` (8 of 8 chains), ``make bus-sim`` (pass, zero-delay cell models)
-and ``make unit-map`` (``runs/unit_map_route_7.png``).
+scan-sim`` (8 of 8 chains), ``make bus-sim`` (pass, zero-delay cell models),
+``make bus-sim-sdf`` (pass, below) and ``make unit-map`` (``runs/unit_map_route_7.png``).
 
 What is left
 ------------
@@ -450,3 +450,29 @@ What is left
   40 ps aim.
 - ``route-7`` was built before the synthesis setting that makes the flow
   repeat, and before the ECO stage lost its retry.
+
+Bus latency with SS delays
+--------------------------
+
+``make bus-sim-sdf`` (``flow/bus_sim_sdf.py``) simulates the final netlist in
+Icarus with the SDF that OpenSTA writes at SS from the extracted SPEF, late
+delays without the OCV derate. Icarus looks up every SDF entry in the flat
+netlist at 10 to 20 ms each, so a whole-chip annotation did not finish in two
+hours; the delays go on the bus cone only (the 530 bus registers, their
+wires and buffers and the clock tree from the port), which is closed under
+fan-in, and every other cell switches without delay. Hold-side delays and
+OCV are not simulated, and the register file's model has no delays.
+
+On ``route-7`` (run ``bus-sdf-7``) 2,407 of 90,982 cells and 3,202 of 229,980
+wires carried delays, and the bench clocks its front end at the mean clock
+arrival of 379.3 ps, as the SDC's port budgets do:
+
+.. code-block:: text
+
+   bus outputs changed 521.1 to 627.2 ps after the rising clk edge at the port (59053 changes)
+   bus latency 2: PASS, 503 cycles of 265 bits checked, 0 mismatched
+
+On the views of ``route-6`` the same script failed at latencies 1 and 3
+(504 and 502 mismatched cycles), with an input buffer's delay set to 900 ps
+in the SDF (126 cycles), and with one stage-2 register bypassed (267
+cycles). Those bad inputs were not run again on ``route-7``.

@@ -274,3 +274,12 @@ Runs
      - n/a
      - three checks open under their rows, IR passes
      - closure-1
+   * - bus-sdf-7 (route-7)
+     - bus latency in Icarus with SDF at SS on the bus cone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - latency 2 passes, 503 cycles; outputs 521 to 627 ps after the port clock edge
+     - closure-1

@@ -59,6 +59,7 @@ bench, IR drop, power, crossings and the constraint checks pass.
 | no control output unknown after reset | 8 passed, 0 failed | `make reset-sim` |
 | scan shift through every chain | 8 of 8 chains on the routed netlist | `make scan-sim SCAN_DATABASE=8_final` on `route-7` |
 | two-cycle bus latency on a netlist | passes on the routed netlist (9,999 cycles of 265 bits, zero-delay cell models); seen to fail at latencies 1 and 3 on the tree netlist | `make bus-sim` on `route-7` and `cts-1` |
+| two-cycle bus latency with SS delays | passes (503 cycles of 265 bits, SDF at SS on the bus cone, outputs 521 to 627 ps after the clock edge at the port); seen to fail at latencies 1 and 3 | `make bus-sim-sdf` on `route-7` (`bus-sdf-7`) and `route-6` |
 
 Figures from the runs named in the table (records in `runs/`, the closure
 runs in `runs/closure-1.rst`, sign-off figures in `runs/signoff.csv`). The
@@ -97,8 +98,9 @@ Open:
 - Three mutants survive; the white-box checks of `tb/sca_checks.sv` catch
   them on the RTL, but the mutant runs cannot see bound checks
   (`runs/verification.rst`).
-- The bus latency simulation uses zero-delay cell models; a run with the
-  extracted SS delays (SDF) is not in the flow.
+- The bus latency simulation with SS delays annotates the bus cone only,
+  since Icarus did not finish a whole-chip SDF in two hours; hold-side
+  delays are not simulated.
 - The macro clock lead reaches 54.9 ps at SS at power bank 2, against its
   aim of about 40 ps.
 - Release 1.0 (the release run from a clean checkout, tag and sign-off) has
@@ -131,5 +133,6 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
     make reset-sim   # four-state reset simulation
     make scan-sim    # scan shift through every chain of the placed netlist
     make bus-sim     # two-cycle bus latency on the final netlist
+    make bus-sim-sdf # the same in Icarus with SDF delays at SS on the bus cone
 
 `build/` holds every generated file and is never committed.
