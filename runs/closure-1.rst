@@ -472,7 +472,7 @@ arrival of 379.3 ps, as the SDC's port budgets do:
    bus outputs changed 521.1 to 627.2 ps after the rising clk edge at the port (59053 changes)
    bus latency 2: PASS, 503 cycles of 265 bits checked, 0 mismatched
 
-On the views of ``route-6`` the same script failed at latencies 1 and 3
+On the final netlist of ``route-6`` the same script failed at latencies 1 and 3
 (504 and 502 mismatched cycles), with an input buffer's delay set to 900 ps
 in the SDF (126 cycles), and with one stage-2 register bypassed (267
 cycles). Those bad inputs were not run again on ``route-7``.
