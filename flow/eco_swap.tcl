@@ -1,0 +1,119 @@
+source $::env(FLOW_SCRIPTS)/eco_load.tcl
+
+# POST-ROUTE ECO, FIRST PART: Vt SWAPS
+# Drivers of pins over a slew limit become SLVT. The swaps are written to a
+# database of their own, which flow/eco.tcl reads with the same parasitics,
+# since a swap in the repair session would leave the repair to estimate the
+# swapped cells' nets again from the global route.
+set summary [report_state before]
+report_checks -path_delay max -scenes slow -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $report_dir/7_eco_setup_before.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -digits 1 > $report_dir/7_eco_hold_before.txt
+
+# Vt SWAPS
+# The kit's Vt flavours share one layout, so a swap keeps every pin and wire.
+# The netlist names cells after the kit's masters; a database name escapes
+# the brackets that timing reports print plain.
+set cells_by_report_name [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_by_report_name [string map {\\ {}} [$inst getName]] $inst
+}
+set cell_count [llength [$block getInsts]]
+# The specification caps SLVT at 25% of the cells; swaps stop at 24%.
+set slvt_cap [expr {int(0.24 * $cell_count)}]
+set slvt_cells [slvt_count]
+
+# The cell that drives the net on a pin named in a report.
+proc pin_driver {pin_name} {
+  upvar #0 cells_by_report_name cells
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set term [string range $pin_name [expr {$slash + 1}] end]
+  if {![dict exists $cells $inst_name]} {
+    error "eco: no cell $inst_name for pin $pin_name"
+  }
+  set iterm [[dict get $cells $inst_name] findITerm $term]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $term on $inst_name"
+  }
+  if {[$iterm isOutputSignal]} {
+    return [$iterm getInst]
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "eco: pin $pin_name has no net"
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+# Swaps an LVT cell to its SLVT twin; returns 1 if it did.
+proc swap_to_slvt {inst} {
+  upvar #0 slvt_cells slvt_cells slvt_cap slvt_cap
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set master [$inst getMaster]
+  if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} twin_name]} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL" || $slvt_cells >= $slvt_cap} {
+    return 0
+  }
+  $inst swapMaster $twin
+  incr slvt_cells
+  return 1
+}
+
+# Pins over a slew limit, from the timer's own report of the violators.
+proc slew_violators {scene limit_filter} {
+  set file [file join $::env(FLOW_DIR) reports 7_eco_slew_$scene.txt]
+  report_check_types -max_slew -violators -scenes $scene -digits 1 -no_line_splits > $file
+  set pins {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      if {$limit_filter eq "" || $limit == $limit_filter} {
+        lappend pins $pin
+      }
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: unparsed slew line: $line"
+    }
+  }
+  close $handle
+  return $pins
+}
+
+proc swap_drivers {pins label} {
+  upvar summary summary
+  set done [dict create]
+  foreach pin $pins {
+    set driver [pin_driver $pin]
+    if {$driver eq "NULL" || [dict exists $done [$driver getName]]} continue
+    dict set done [$driver getName] [swap_to_slvt $driver]
+  }
+  set swapped [llength [lsearch -all [dict values $done] 1]]
+  lappend summary "eco: $label: [llength $pins] pins, [dict size $done] drivers, $swapped swapped to SLVT"
+  puts [lindex $summary end]
+}
+
+# Clock pins: sign-off holds their slew to 60 ps at TT. Register clock pins
+# over that less a margin, at any corner loaded, get their driver swapped;
+# the register files' clock pins are the macros' own and are left out.
+set clock_slew_limit [expr {60 - $::env(ECO_CLOCK_SLEW_MARGIN)}]
+lassign [clock_pin_slews $clock_slew_limit] clock_worst clock_pins
+lappend summary [format "eco: worst register clock-pin slew %.1f ps" $clock_worst]
+swap_drivers $clock_pins "clock pins over $clock_slew_limit ps"
+# Data pins over the slew limit at SS.
+swap_drivers [slew_violators slow ""] "pins over their slew limit at SS"
+
+set file [open $report_dir/7_eco.txt w]
+puts $file [join $summary \n]
+close $file
+write_db $::env(FLOW_DIR)/7_eco_swap.odb
