@@ -135,14 +135,15 @@ route: $(FLOW)/7_route.odb
 # POST-ROUTE ECO
 # Repair on extracted parasitics: Vt swaps first (flow/eco_swap.tcl), which
 # keep every wire, then Vt swaps, buffers and sizing where a check still fails
-# (flow/eco.tcl), then a detailed route of the nets whose cells changed
-# (flow/eco_route.sh). The margins cover the change that
-# the new wires bring; the clock margin is under sign-off's 60 ps clock-pin
-# slew at TT.
+# (flow/eco.tcl), then, where a cell changed its footprint or place, a
+# detailed route of every net from its guide (flow/eco_route.sh). The margins
+# cover the change that the new wires bring; the clock margin is under
+# sign-off's 60 ps clock-pin slew at TT.
 ECO_SETUP_MARGIN ?= 3
 ECO_HOLD_MARGIN  ?= 3
 ECO_CLOCK_SLEW_MARGIN ?= 3
-SETTINGS_eco = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_MARGIN)
+ECO_VT_SETUP_MARGIN ?= 10
+SETTINGS_eco = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_MARGIN) $(ECO_VT_SETUP_MARGIN)
 
 $(FLOW)/7_route.spef: $(call hash,$(FLOW)/stage.env $(FLOW)/7_route.odb flow/extract.tcl)
 	$(STAGE_ENV) EXTRACT_DB=$(FLOW)/7_route.odb EXTRACT_SPEF=$@ $(call OPENROAD,7_extract) flow/extract.tcl
@@ -150,10 +151,11 @@ $(FLOW)/7_route.spef: $(call hash,$(FLOW)/stage.env $(FLOW)/7_route.odb flow/ext
 $(FLOW)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_route.odb $(FLOW)/7_route.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
   $(HASHES)/eco.settings
 	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) ECO_INPUT=7_route.odb ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  /usr/bin/time -f '7_eco_swap %e s' -a -o $(FLOW)/times.txt \
 	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW)/logs/7_eco_swap.log flow/eco_swap.tcl
 	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) ECO_INPUT=7_eco_swap.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) /usr/bin/time -f '7_eco %e s' -a -o $(FLOW)/times.txt \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) /usr/bin/time -f '7_eco %e s' -a -o $(FLOW)/times.txt \
 	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW)/logs/7_eco.log flow/eco.tcl
 	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) /usr/bin/time -f '7_eco_route %e s' -a -o $(FLOW)/times.txt \
 	  bash flow/eco_route.sh

@@ -36,8 +36,11 @@ proc setup_short {} {
 proc hold_short {} {
   return [expr {[eco_worst_slack min] < $::env(ECO_HOLD_MARGIN)}]
 }
-if {[setup_short]} {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -max_utilization 75
+# The Vt swaps aim higher (ECO_VT_SETUP_MARGIN), since they move no wire and
+# cost only SLVT share, and the margin stands for the change that a second
+# route of the block would bring if the ECO route falls back to it.
+if {[eco_worst_slack max] < $::env(ECO_VT_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(ECO_VT_SETUP_MARGIN) -sequence vt_swap -max_utilization 75
   set summary [concat $summary [report_state "after the setup Vt swaps"]]
 }
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
@@ -82,21 +85,8 @@ foreach inst [$block getInsts] {
   lappend changed $inst
 }
 
-# The nets of the cells beside a changed cell, within 1 um in its row and the
-# rows above and below, are routed again too, since the pins of those cells
-# may need new access beside a new or wider neighbour.
-set reach_x [expr {1 * [$block getDbUnitsPerMicron]}]
-set reach_y [[[lindex [$block getRows] 0] getSite] getHeight]
-set bucket [expr {4 * $reach_x}]
-set cells_by_bucket [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  lassign [$inst getLocation] x y
-  dict lappend cells_by_bucket "[expr {$x / $bucket}] [expr {$y / $bucket}]" $inst
-}
 set touched [dict create]
-proc touch_nets {inst} {
-  upvar touched touched
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$iterm getSigType] ni {POWER GROUND}} {
@@ -104,32 +94,8 @@ proc touch_nets {inst} {
     }
   }
 }
-set neighbours [dict create]
-foreach inst $changed {
-  touch_nets $inst
-  set box [$inst getBBox]
-  set column [expr {[$box xMin] / $bucket}]
-  set row [expr {[$box yMin] / $bucket}]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
-      if {![dict exists $cells_by_bucket $key]} continue
-      foreach other [dict get $cells_by_bucket $key] {
-        set other_box [$other getBBox]
-        set gap_x [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
-        set gap_y [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
-        if {$gap_x <= $reach_x && $gap_y <= $reach_y} {
-          dict set neighbours [$other getName] $other
-        }
-      }
-    }
-  }
-}
-dict for {name inst} $neighbours {
-  touch_nets $inst
-}
 lappend summary "eco: $swapped Vt swaps, $resized cells resized or moved, $added cells added,\
-[dict size $neighbours] cells beside them, [dict size $touched] nets to route"
+[dict size $touched] nets on them"
 puts [lindex $summary end]
 
 proc write_summary {summary} {
@@ -138,10 +104,10 @@ proc write_summary {summary} {
   close $file
 }
 
-# WIRES OF THE NETS TO ROUTE
-# Every other net keeps its wire and its guide. The detailed route
-# (flow/eco_route.tcl) then routes the nets without wires and mends the
-# violations that they make.
+# WIRES OF THE CHANGED NETS
+# They lose their wires, and the incremental global route gives them new
+# guides; every other net keeps its guide for the detailed route
+# (flow/eco_route.sh).
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -151,3 +117,7 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
 write_summary $summary
 write_db $::env(FLOW_DIR)/7_eco_placed.odb
+# The count of nets to route tells flow/eco_route.sh whether to route.
+set file [open $::env(FLOW_DIR)/7_eco_nets.txt w]
+puts $file [dict size $touched]
+close $file

@@ -1,7 +1,8 @@
 source $::env(FLOW_SCRIPTS)/eco_load.tcl
 
 # POST-ROUTE ECO, FIRST PART: Vt SWAPS
-# Drivers of pins over a slew limit become SLVT. The swaps are written to a
+# Drivers of pins over a slew limit, and clock buffers ahead of hold misses,
+# become SLVT. The swaps are written to a
 # database of their own, which flow/eco.tcl reads with the same parasitics,
 # since a swap in the repair session would leave the repair to estimate the
 # swapped cells' nets again from the global route.
@@ -112,6 +113,87 @@ lappend summary [format "eco: worst register clock-pin slew %.1f ps" $clock_wors
 swap_drivers $clock_pins "clock pins over $clock_slew_limit ps"
 # Data pins over the slew limit at SS.
 swap_drivers [slew_violators slow ""] "pins over their slew limit at SS"
+
+# Hold: where an endpoint misses hold, the buffer that drives its clock pin
+# becomes SLVT, so that the capturing clock comes earlier. The buffer's own
+# flops then launch earlier too, so a swap stands only if the worst hold
+# shortfall to the hold margin falls, the worst hold slack gets no worse, and
+# setup stays above its margin (or no worse than before) at every corner;
+# otherwise the buffer goes back.
+proc worst_over_corners {min_max} {
+  set worst {}
+  foreach corner {slow typical fast} {
+    lappend worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
+  }
+  return [tcl::mathfunc::min {*}$worst]
+}
+# Endpoints under the hold margin at any corner, from the timer's report, and
+# their shortfall: the sum of what each lacks to the margin.
+proc hold_endpoints {margin} {
+  set file [file join $::env(FLOW_DIR) reports 7_eco_hold_ends.txt]
+  report_checks -path_delay min -format end -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $margin -digits 2 -no_line_splits > $file
+  set pins [dict create]
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin slack]} {
+      if {![dict exists $pins $pin] || $slack < [dict get $pins $pin]} {
+        dict set pins $pin $slack
+      }
+    } elseif {[regexp {VIOLATED|MET} $line]} {
+      error "eco: unparsed hold line: $line"
+    }
+  }
+  close $handle
+  set shortfall 0
+  dict for {pin slack} $pins {
+    set shortfall [expr {$shortfall + $margin - $slack}]
+  }
+  return [list [lsort [dict keys $pins]] $shortfall]
+}
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_swaps 0
+set hold_kept 0
+set tried [dict create]
+lassign [hold_endpoints $hold_margin] hold_ends shortfall
+set first_ends [llength $hold_ends]
+set first_shortfall $shortfall
+foreach pin $hold_ends {
+  set slash [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$slash - 1}]]
+  if {$slash < 0 || ![dict exists $cells_by_report_name $inst_name]} continue
+  set inst [dict get $cells_by_report_name $inst_name]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set driver NULL
+  foreach other [[$clock_pin getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "NULL" || [dict exists $tried [$driver getName]]} continue
+  dict set tried [$driver getName] 1
+  set master [$driver getMaster]
+  set hold_before [worst_over_corners min]
+  set setup_before [worst_over_corners max]
+  if {![swap_to_slvt $driver]} continue
+  incr hold_swaps
+  lassign [hold_endpoints $hold_margin] ends_after shortfall_after
+  if {$shortfall_after < $shortfall && [worst_over_corners min] >= $hold_before
+      && [worst_over_corners max] >= min($setup_before, $::env(ECO_SETUP_MARGIN))} {
+    incr hold_kept
+    set shortfall $shortfall_after
+  } else {
+    $driver swapMaster $master
+    incr slvt_cells -1
+  }
+}
+lassign [hold_endpoints $hold_margin] hold_ends shortfall
+lappend summary [format "eco: %d endpoints under the %s ps hold margin (shortfall %.1f ps), %d clock\
+drivers tried in SLVT, %d kept; %d endpoints left (shortfall %.1f ps)" $first_ends $hold_margin \
+$first_shortfall $hold_swaps $hold_kept [llength $hold_ends] $shortfall]
+puts [lindex $summary end]
+set summary [concat $summary [report_state "after the swaps"]]
 
 set file [open $report_dir/7_eco.txt w]
 puts $file [join $summary \n]

@@ -107,7 +107,6 @@ Open:
   not been made.
 
 ## Tools
-## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from `signoff run signoff/sca.toml` signs the block off.
