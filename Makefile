@@ -143,7 +143,11 @@ ECO_SETUP_MARGIN ?= 3
 ECO_HOLD_MARGIN  ?= 3
 ECO_CLOCK_SLEW_MARGIN ?= 3
 ECO_VT_SETUP_MARGIN ?= 10
-SETTINGS_eco = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_MARGIN) $(ECO_VT_SETUP_MARGIN)
+# Under the specification's 40 ps for port registers, read at SS with the
+# 5% derate.
+ECO_PORT_MARGIN ?= 3
+SETTINGS_eco = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_MARGIN) $(ECO_VT_SETUP_MARGIN) \
+  $(ECO_PORT_MARGIN)
 
 $(FLOW)/7_route.spef: $(call hash,$(FLOW)/stage.env $(FLOW)/7_route.odb flow/extract.tcl)
 	$(STAGE_ENV) EXTRACT_DB=$(FLOW)/7_route.odb EXTRACT_SPEF=$@ $(call OPENROAD,7_extract) flow/extract.tcl
@@ -151,7 +155,7 @@ $(FLOW)/7_route.spef: $(call hash,$(FLOW)/stage.env $(FLOW)/7_route.odb flow/ext
 $(FLOW)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_route.odb $(FLOW)/7_route.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
   $(HASHES)/eco.settings
 	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) ECO_INPUT=7_route.odb ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) \
 	  /usr/bin/time -f '7_eco_swap %e s' -a -o $(FLOW)/times.txt \
 	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW)/logs/7_eco_swap.log flow/eco_swap.tcl
 	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) ECO_INPUT=7_eco_swap.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \

@@ -193,6 +193,103 @@ lappend summary [format "eco: %d endpoints under the %s ps hold margin (shortfal
 drivers tried in SLVT, %d kept; %d endpoints left (shortfall %.1f ps)" $first_ends $hold_margin \
 $first_shortfall $hold_swaps $hold_kept [llength $hold_ends] $shortfall]
 puts [lindex $summary end]
+
+# Port registers: the specification holds each to 40 ps of the mean clock
+# arrival at the registers. The tree stage delays early ones by buffers and
+# leaves late ones as built; here the buffer that clocks a late one becomes
+# SLVT, and that of an early one LVT, each kept only where the worst offset
+# falls, the worst hold slack gets no worse and setup stays above its margin.
+# The arrivals are the late ones with three corners loaded, the slow
+# corner's with its 5% derate, which reads offsets 5% wide.
+proc instance_of {pin} {
+  set name [get_full_name $pin]
+  return [string range $name 0 [string last / $name]-1]
+}
+set port_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {rst_n scan_en test_mode}} {
+    lappend port_inputs $port
+  }
+}
+set port_registers {}
+foreach path_end [find_timing_paths -from $port_inputs -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_registers [instance_of [$path_end pin]]
+}
+foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_registers [instance_of [lindex [[$path_end path] pins] 0]]
+}
+set port_registers [lsort -unique $port_registers]
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins -clock clk] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match fakeregfile* $cell] && ![string match ICG* $cell]} {
+    dict set register_clock_pins [instance_of $pin] $pin
+  }
+}
+proc port_offsets {} {
+  upvar #0 port_registers port_registers register_clock_pins pins
+  set total 0.0
+  dict for {name pin} $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [dict size $pins]}]
+  set offsets [dict create]
+  foreach name $port_registers {
+    if {[dict exists $pins $name]} {
+      dict set offsets $name [expr {[get_property [dict get $pins $name] arrival_max_rise] - $mean}]
+    }
+  }
+  return $offsets
+}
+proc worst_offset {offsets} {
+  return [tcl::mathfunc::max 0 {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]]
+}
+set port_window [expr {40 - $::env(ECO_PORT_MARGIN)}]
+set port_tried 0
+set port_kept 0
+set offsets [port_offsets]
+set first_port_worst [worst_offset $offsets]
+set tried [dict create]
+dict for {name offset} $offsets {
+  if {abs($offset) <= $port_window || ![dict exists $cells_by_report_name $name]} continue
+  set clock_pin [[dict get $cells_by_report_name $name] findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set driver NULL
+  foreach other [[$clock_pin getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq "NULL" || [dict exists $tried [$driver getName]]} continue
+  dict set tried [$driver getName] 1
+  set master [$driver getMaster]
+  if {$offset > 0} {
+    set twin_pattern {_ASAP7_75t_L$}
+    set twin_suffix _ASAP7_75t_SL
+  } else {
+    set twin_pattern {_ASAP7_75t_SL$}
+    set twin_suffix _ASAP7_75t_L
+  }
+  if {![regsub $twin_pattern [$master getName] $twin_suffix twin_name]} continue
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL" || ($offset > 0 && $slvt_cells >= $slvt_cap)} continue
+  set before [worst_offset [port_offsets]]
+  set hold_before [worst_over_corners min]
+  set setup_before [worst_over_corners max]
+  $driver swapMaster $twin
+  incr port_tried
+  if {[worst_offset [port_offsets]] < $before && [worst_over_corners min] >= min($hold_before, $hold_margin)
+      && [worst_over_corners max] >= min($setup_before, $::env(ECO_SETUP_MARGIN))} {
+    incr port_kept
+    incr slvt_cells [expr {$offset > 0 ? 1 : -1}]
+  } else {
+    $driver swapMaster $master
+  }
+}
+lappend summary [format "eco: port registers of clk within %.1f ps of the mean at SS (derated) before the swaps,\
+%.1f ps after; %d clock drivers tried, %d kept (window %.0f ps)" $first_port_worst \
+[worst_offset [port_offsets]] $port_tried $port_kept $port_window]
+puts [lindex $summary end]
 set summary [concat $summary [report_state "after the swaps"]]
 
 set file [open $report_dir/7_eco.txt w]

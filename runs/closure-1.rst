@@ -476,3 +476,94 @@ On the final netlist of ``route-6`` the same script failed at latencies 1 and 3
 (504 and 502 mismatched cycles), with an input buffer's delay set to 900 ps
 in the SDF (126 cycles), and with one stage-2 register bypassed (267
 cycles). Those bad inputs were not run again on ``route-7``.
+
+ECO stage rework on route-7 (eco-7b, eco-7c)
+--------------------------------------------
+
+Three findings from ``eco-7`` shaped the ECO stage that ``make eco`` now runs
+(``flow/eco_swap.tcl``, ``flow/eco.tcl``, ``flow/eco_route.sh``):
+
+- Four of the ten slew misses sit on x1 flops and gates that drive long
+  nets, and the setup misses run through them. The kit's Vt flavours share
+  one layout, so an LVT cell swapped to its SLVT twin keeps every pin and
+  wire, and the extracted parasitics stay exact.
+- A swap made in the repair session leaves the resizer to estimate the
+  swapped cells' nets again from the global route: ``repair_design`` then
+  stopped with RSZ-0074 on ``u_merge/kept_word[95]``. The swaps therefore run
+  in a session of their own, which writes ``7_eco_swap.odb``; the repair
+  session reads it with the same parasitics.
+- The detailed router routes every net that has a guide. With the guides of
+  the untouched nets cleared (``eco-7``), those nets had no pin access, and
+  the router stopped on one of them (DRT-1231). With every guide kept
+  (first try of ``eco-7b``), track assignment took 441,555 vertical wires,
+  a full route, so the trial was stopped. A pass of the router sweeps the
+  whole block either way (18 to 21 minutes at 14 threads in ``eco-7``), so
+  where an ECO changes a cell's footprint or place, the stage routes every
+  net again from its guide, as the route stage does; where it changes only
+  Vt flavours, it routes nothing.
+
+``eco-7b`` and ``eco-7c`` ran the swap and repair sessions on ``route-7``'s
+routed database and extraction (scratch folder, 4 threads; no detailed
+route, since the release run's route needed the machine's memory). The swap
+session (``reports/7_eco.txt``):
+
+.. code-block:: text
+
+   eco before: slow    setup  -30.9 ps, hold    9.8 ps
+   eco before: fast    setup  160.1 ps, hold   -4.5 ps
+   eco before: setup TNS -289.0 ps, 10 slew and 0 capacitance violations
+   eco: worst register clock-pin slew 68.7 ps
+   eco: clock pins over 57 ps: 8 pins, 3 drivers, 3 swapped to SLVT
+   eco: pins over their slew limit at SS: 10 pins, 4 drivers, 4 swapped to SLVT
+   eco: 6 endpoints under the 3 ps hold margin (shortfall 14.1 ps), 6 clock drivers tried in SLVT, 5 kept; 2 endpoints left (shortfall 5.7 ps)
+   eco after the swaps: slow    setup   -0.3 ps, hold    9.7 ps
+   eco after the swaps: typical setup  137.8 ps, hold    7.7 ps
+   eco after the swaps: fast    setup  160.1 ps, hold    0.1 ps
+   eco after the swaps: setup TNS -0.3 ps, 0 slew and 0 capacitance violations
+
+Four Vt swaps on slew drivers took setup at SS from -30.9 to -0.3 ps and
+cleared every slew miss. For hold, the clock buffer ahead of a missing
+endpoint is tried in SLVT, so that the capturing clock comes earlier; its own
+flops then launch earlier too, so a swap stands only where the shortfall to
+the hold margin falls, the worst hold slack gets no worse and setup stays
+above its margin. The first version of that test asked for setup above the
+margin outright, and with setup still at -0.3 ps it kept none of six; the
+second kept one (hold -4.5 to +0.1 ps), the third, counting the shortfall
+over all endpoints under the margin, kept five. The clock-pin figure is read
+from the timer's slews with three corners loaded, which give the slow
+corner's (68.7 ps against sign-off's 65.2 ps at TT on ``route-7``), so the
+test is stricter than sign-off's. Asking the timer for a clock-path slew
+limit (``set_max_transition -clock_path``) listed no register clock pin,
+and was not used.
+
+A last part of the swap session holds the port registers to the
+specification's 40 ps from the mean clock arrival: the clock buffer of a
+late one is tried in SLVT, that of an early one in LVT, and kept where the
+worst offset falls and hold and setup hold. The tree stage of the release
+build reported port registers up to +62.1 ps (SS, derated, before route),
+against +41.3 ps on ``route-7`` at the same stage. Run on ``route-7`` with
+the window narrowed to 25 ps to see it act (``eco-7d``):
+
+.. code-block:: text
+
+   eco: port registers of clk within 31.8 ps of the mean at SS (derated) before the swaps, 24.3 ps after; 1 clock drivers tried, 1 kept (window 25 ps)
+
+The flow's window is 37 ps (``ECO_PORT_MARGIN`` = 3), read with the 5%
+derate, so about 35 ps underated.
+
+The repair session then (``eco-7c``):
+
+.. code-block:: text
+
+   [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+   eco after the setup Vt swaps: slow    setup   11.9 ps, hold    9.7 ps
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco after repair: slow    setup   11.9 ps, hold    9.7 ps
+   eco after repair: typical setup  137.8 ps, hold    7.7 ps
+   eco after repair: fast    setup  160.1 ps, hold    3.1 ps
+   eco: 4 Vt swaps, 0 cells resized or moved, 2 cells added, 4 nets on them
+
+The Vt swaps of the repair session aim at 10 ps (``ECO_VT_SETUP_MARGIN``),
+since they move no wire, and the margin stands for the change that the full
+route after a buffer brings. The two hold buffers need that route, which was
+not run on ``route-7``: the release run carries the stage through it.

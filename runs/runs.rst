@@ -283,3 +283,30 @@ Runs
      - n/a
      - latency 2 passes, 503 cycles; outputs 521 to 627 ps after the port clock edge
      - closure-1
+   * - eco-7b (route-7)
+     - ECO Vt swaps (swap session), no route
+     - -0.3 at SS
+     - -0.3
+     - +0.1 at FF
+     - n/a
+     - not routed
+     - 4 slew drivers, 3 clock drivers and 5 clock drivers for hold in SLVT
+     - closure-1
+   * - eco-7c (route-7)
+     - ECO repair session, no route
+     - +11.9 at SS
+     - 0.0
+     - +3.1 at FF
+     - n/a
+     - not routed
+     - 4 more Vt swaps, 2 hold buffers
+     - closure-1
+   * - eco-7d (route-7)
+     - ECO swap session with the port window narrowed to 25 ps, no route
+     - -0.3 at SS
+     - -0.3
+     - +0.1 at FF
+     - n/a
+     - not routed
+     - port registers of clk 31.8 to 24.3 ps from the mean (SS, derated), 1 clock driver in SLVT
+     - closure-1
