@@ -9,8 +9,8 @@ set before [cell_snapshot]
 
 
 # REPAIR
-# Vt swaps on setup paths come next, because they keep every shape and wire.
-# Sizing and buffers follow for what is left. Pin swaps and buffer removal
+# The swap session (flow/eco_swap.tcl) has made the Vt swaps; buffers and
+# sizing follow here for what is left, slew first. Pin swaps and buffer removal
 # are barred, since they rewire cells that keep their place and master, and
 # the nets to route again are found from the cells.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -35,13 +35,6 @@ proc setup_short {} {
 }
 proc hold_short {} {
   return [expr {[eco_worst_slack min] < $::env(ECO_HOLD_MARGIN)}]
-}
-# The Vt swaps aim higher (ECO_VT_SETUP_MARGIN), since they move no wire and
-# cost only SLVT share, and the margin stands for the change that a second
-# route of the block would bring if the ECO route falls back to it.
-if {[eco_worst_slack max] < $::env(ECO_VT_SETUP_MARGIN)} {
-  repair_timing -setup -setup_margin $::env(ECO_VT_SETUP_MARGIN) -sequence vt_swap -max_utilization 75
-  set summary [concat $summary [report_state "after the setup Vt swaps"]]
 }
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
   repair_design -max_utilization 75
@@ -106,8 +99,7 @@ proc write_summary {summary} {
 
 # WIRES OF THE CHANGED NETS
 # They lose their wires, and the incremental global route gives them new
-# guides; every other net keeps its guide for the detailed route
-# (flow/eco_route.sh).
+# guides; flow/eco_route.sh then routes every net from its guide.
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

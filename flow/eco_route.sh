@@ -5,8 +5,7 @@
 # every wire).
 #
 # The route takes every signal net again from its guide, as the route stage
-# does: the untouched nets keep their guides, the changed ones have new ones
-# from the incremental global route. A route of the changed nets alone was
+# does; the changed nets have new guides from flow/eco.tcl. A route of the changed nets alone was
 # tried on route-6 and route-7 (eco-7): each pass of the router swept the
 # whole block (about 18 minutes at 14 threads, however few nets), the
 # violations fell slowly (2,900, 832, 807), and the router stopped in its

@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 set report_dir $::env(FLOW_DIR)/reports
 
 # EVERY SIGNAL NET FROM ITS GUIDE
-# flow/eco.tcl has destroyed the wires of the nets of changed cells and
-# routed them globally; the rest lose their wires here and keep their guides
+# flow/eco.tcl has given the changed nets new guides; every wire is
+# destroyed here, so that every net is routed from its guide
 # (flow/eco_route.sh says why).
 set destroyed 0
 set guided 0

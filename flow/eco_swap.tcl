@@ -196,9 +196,10 @@ puts [lindex $summary end]
 
 # Port registers: the specification holds each to 40 ps of the mean clock
 # arrival at the registers. The tree stage delays early ones by buffers and
-# leaves late ones as built; here the buffer that clocks a late one becomes
-# SLVT, and that of an early one LVT, each kept only where the worst offset
-# falls, the worst hold slack gets no worse and setup stays above its margin.
+# leaves late ones as built; here the tree buffers above a late one become
+# SLVT, nearest first, and those above an early one LVT, each kept only where
+# the sum of what the registers exceed the window by falls, hold stays above
+# its margin (or no worse) and setup above its margin (or no worse).
 # The arrivals are the late ones with three corners loaded, the slow
 # corner's with its 5% derate, which reads offsets 5% wide.
 proc instance_of {pin} {
@@ -245,50 +246,158 @@ proc worst_offset {offsets} {
   return [tcl::mathfunc::max 0 {*}[lmap offset [dict values $offsets] {expr {abs($offset)}}]]
 }
 set port_window [expr {40 - $::env(ECO_PORT_MARGIN)}]
+# What the port registers exceed the window by, summed.
+proc port_excess {offsets} {
+  upvar #0 port_window window
+  set excess 0.0
+  foreach offset [dict values $offsets] {
+    set excess [expr {$excess + max(0.0, abs($offset) - $window)}]
+  }
+  return $excess
+}
+# The tree buffers above a clock pin, nearest first, up to four.
+proc clock_chain {iterm} {
+  set chain {}
+  while {[llength $chain] < 4 && [$iterm getNet] ne "NULL"} {
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+    lappend chain $driver
+    set iterm [$driver findITerm A]
+  }
+  return $chain
+}
 set port_tried 0
 set port_kept 0
 set offsets [port_offsets]
 set first_port_worst [worst_offset $offsets]
 set tried [dict create]
-dict for {name offset} $offsets {
+set order [lsort -real -decreasing -index 1 [lmap {name offset} $offsets {list $name [expr {abs($offset)}]}]]
+foreach entry $order {
+  set name [lindex $entry 0]
+  set offset [dict get $offsets $name]
   if {abs($offset) <= $port_window || ![dict exists $cells_by_report_name $name]} continue
   set clock_pin [[dict get $cells_by_report_name $name] findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  set driver NULL
-  foreach other [[$clock_pin getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      set driver [$other getInst]
+  if {$clock_pin eq "NULL"} continue
+  foreach driver [clock_chain $clock_pin] {
+    if {[dict exists $tried [$driver getName]]} continue
+    dict set tried [$driver getName] 1
+    set master [$driver getMaster]
+    if {$offset > 0} {
+      set twin_pattern {_ASAP7_75t_L$}
+      set twin_suffix _ASAP7_75t_SL
+    } else {
+      set twin_pattern {_ASAP7_75t_SL$}
+      set twin_suffix _ASAP7_75t_L
     }
-  }
-  if {$driver eq "NULL" || [dict exists $tried [$driver getName]]} continue
-  dict set tried [$driver getName] 1
-  set master [$driver getMaster]
-  if {$offset > 0} {
-    set twin_pattern {_ASAP7_75t_L$}
-    set twin_suffix _ASAP7_75t_SL
-  } else {
-    set twin_pattern {_ASAP7_75t_SL$}
-    set twin_suffix _ASAP7_75t_L
-  }
-  if {![regsub $twin_pattern [$master getName] $twin_suffix twin_name]} continue
-  set twin [[ord::get_db] findMaster $twin_name]
-  if {$twin eq "NULL" || ($offset > 0 && $slvt_cells >= $slvt_cap)} continue
-  set before [worst_offset [port_offsets]]
-  set hold_before [worst_over_corners min]
-  set setup_before [worst_over_corners max]
-  $driver swapMaster $twin
-  incr port_tried
-  if {[worst_offset [port_offsets]] < $before && [worst_over_corners min] >= min($hold_before, $hold_margin)
-      && [worst_over_corners max] >= min($setup_before, $::env(ECO_SETUP_MARGIN))} {
-    incr port_kept
-    incr slvt_cells [expr {$offset > 0 ? 1 : -1}]
-  } else {
-    $driver swapMaster $master
+    if {![regsub $twin_pattern [$master getName] $twin_suffix twin_name]} continue
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL" || ($offset > 0 && $slvt_cells >= $slvt_cap)} continue
+    set excess_before [port_excess $offsets]
+    set hold_before [worst_over_corners min]
+    set setup_before [worst_over_corners max]
+    $driver swapMaster $twin
+    incr port_tried
+    set offsets_after [port_offsets]
+    if {[port_excess $offsets_after] < $excess_before && [worst_over_corners min] >= min($hold_before, $hold_margin)
+        && [worst_over_corners max] >= min($setup_before, $::env(ECO_SETUP_MARGIN))} {
+      incr port_kept
+      incr slvt_cells [expr {$offset > 0 ? 1 : -1}]
+      set offsets $offsets_after
+      set offset [dict get $offsets $name]
+      if {abs($offset) <= $port_window} break
+    } else {
+      $driver swapMaster $master
+    }
   }
 }
 lappend summary [format "eco: port registers of clk within %.1f ps of the mean at SS (derated) before the swaps,\
 %.1f ps after; %d clock drivers tried, %d kept (window %.0f ps)" $first_port_worst \
 [worst_offset [port_offsets]] $port_tried $port_kept $port_window]
+puts [lindex $summary end]
+
+# Setup: the cells on paths under ECO_VT_SETUP_MARGIN become SLVT, one at a
+# time along each path, each kept where the shortfall to that margin falls
+# and hold stays above its margin (or no worse). The margin is wider than the
+# repair's, since a swap moves no wire and costs only SLVT share, and it
+# stands for the change that a second route of the block would bring. The
+# resizer's own Vt swaps are not used: in the repair session they left it to
+# estimate the swapped cells' nets from the global route, which stopped on
+# nets into the register files (RSZ-0074), and without a global route loaded
+# the swap itself crashed the router's callback.
+proc setup_endpoints {margin} {
+  set file [file join $::env(FLOW_DIR) reports 7_eco_setup_ends.txt]
+  report_checks -path_delay max -format end -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $margin -digits 2 -no_line_splits > $file
+  set pins [dict create]
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> pin slack]} {
+      if {![dict exists $pins $pin] || $slack < [dict get $pins $pin]} {
+        dict set pins $pin $slack
+      }
+    } elseif {[regexp {VIOLATED|MET} $line]} {
+      error "eco: unparsed setup line: $line"
+    }
+  }
+  close $handle
+  set shortfall 0
+  dict for {pin slack} $pins {
+    set shortfall [expr {$shortfall + $margin - $slack}]
+  }
+  return [list [dict size $pins] $shortfall]
+}
+# LVT cells on the data paths of the worst endpoints under the margin.
+proc setup_path_cells {margin count} {
+  set file [file join $::env(FLOW_DIR) reports 7_eco_setup_paths.txt]
+  report_checks -path_delay max -format full -group_path_count $count -endpoint_path_count 1 \
+    -slack_max $margin -digits 2 -no_line_splits > $file
+  set cells {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s+-?[0-9.]+\s+-?[0-9.]+ [\^v] (\S+)/[^/\s]+ \((\S+_ASAP7_75t_L)\)$} $line -> inst cell]} {
+      lappend cells $inst
+    }
+  }
+  close $handle
+  return [lsort -unique $cells]
+}
+set vt_margin $::env(ECO_VT_SETUP_MARGIN)
+lassign [setup_endpoints $vt_margin] first_setup_ends setup_shortfall
+set first_setup_shortfall $setup_shortfall
+set setup_tried 0
+set setup_kept 0
+set tried [dict create]
+for {set round 0} {$round < 4 && $setup_shortfall > 0} {incr round} {
+  set kept_before $setup_kept
+  foreach name [setup_path_cells $vt_margin 50] {
+    if {[dict exists $tried $name] || ![dict exists $cells_by_report_name $name]} continue
+    dict set tried $name 1
+    set inst [dict get $cells_by_report_name $name]
+    set master [$inst getMaster]
+    set hold_before [worst_over_corners min]
+    if {![swap_to_slvt $inst]} continue
+    incr setup_tried
+    lassign [setup_endpoints $vt_margin] ends_after shortfall_after
+    if {$shortfall_after < $setup_shortfall && [worst_over_corners min] >= min($hold_before, $hold_margin)} {
+      incr setup_kept
+      set setup_shortfall $shortfall_after
+    } else {
+      $inst swapMaster $master
+      incr slvt_cells -1
+    }
+    if {$setup_shortfall <= 0} break
+  }
+  if {$setup_kept == $kept_before} break
+}
+lassign [setup_endpoints $vt_margin] setup_ends setup_shortfall
+lappend summary [format "eco: %d endpoints under the %s ps setup margin for Vt swaps (shortfall %.1f ps), %d cells\
+tried in SLVT, %d kept; %d endpoints left (shortfall %.1f ps)" $first_setup_ends $vt_margin \
+$first_setup_shortfall $setup_tried $setup_kept $setup_ends $setup_shortfall]
 puts [lindex $summary end]
 set summary [concat $summary [report_state "after the swaps"]]
 

@@ -119,7 +119,7 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
     make place       # synthesis, floorplan, power grid, scan and placement
     make cts groute  # clock tree; global route and its repair
     make route       # detailed route (ROUTE_CORES threads)
-    make eco         # repair on extracted parasitics and route the changed nets
+    make eco         # Vt swaps and repair on extracted parasitics; route again if a cell moved
     make final gds   # fill, final database and DEF, GDS
     make views       # LEF, netlist, SDC, Liberty at SS, TT and FF, SPEF, GDS
     make views-check # reads every view back with its tool
