@@ -159,7 +159,7 @@ $(FLOW)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_rou
 	  ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) /usr/bin/time -f '7_eco_swap %e s' -a -o $(FLOW)/times.txt \
 	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW)/logs/7_eco_swap.log flow/eco_swap.tcl
 	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) ECO_INPUT=7_eco_swap.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) /usr/bin/time -f '7_eco %e s' -a -o $(FLOW)/times.txt \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) /usr/bin/time -f '7_eco %e s' -a -o $(FLOW)/times.txt \
 	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW)/logs/7_eco.log flow/eco.tcl
 	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) /usr/bin/time -f '7_eco_route %e s' -a -o $(FLOW)/times.txt \
 	  bash flow/eco_route.sh

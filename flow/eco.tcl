@@ -45,9 +45,66 @@ if {[setup_short]} {
 if {[hold_short]} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization 75
 }
+# CLOCK PINS
+# Where a register clock pin is still over the clock-pin slew limit less its
+# margin after the swap session (read with three corners loaded, the slow
+# corner's, which is stricter than sign-off's TT), its tree buffer is sized
+# up, largest first, and kept where no clock pin of that buffer stays over,
+# or at least the worst of them falls, with hold and setup above their
+# margins or no worse. This comes after the resizer's last step, since a
+# changed clock buffer is routed again anyway.
+proc net_driver {iterm} {
+  if {[$iterm getNet] eq "NULL"} {
+    return NULL
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+set clock_slew_limit [expr {60 - $::env(ECO_CLOCK_SLEW_MARGIN)}]
+lassign [clock_pin_slews $clock_slew_limit] clock_worst_before clock_over clock_over_pins
+set clock_drivers [dict create]
+foreach pin $clock_over_pins {
+  set driver [net_driver [sta::sta_to_db_pin $pin]]
+  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    dict set clock_drivers [$driver getName] $driver
+  }
+}
+set clock_resized 0
+dict for {name driver} $clock_drivers {
+  set master [$driver getMaster]
+  regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> flavour
+  set hold_before [eco_worst_slack min]
+  set setup_before [eco_worst_slack max]
+  set worst_before [lindex [clock_pin_slews 1e9] 0]
+  set kept 0
+  foreach size {BUFx24 BUFx16f BUFx12f} {
+    set bigger [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavour]
+    if {$bigger eq "NULL" || [$bigger getName] eq [$master getName]} continue
+    $driver swapMaster $bigger
+    if {[lindex [clock_pin_slews 1e9] 0] < $worst_before
+        && [eco_worst_slack min] >= min($hold_before, $::env(ECO_HOLD_MARGIN))
+        && [eco_worst_slack max] >= min($setup_before, $::env(ECO_SETUP_MARGIN))} {
+      set kept 1
+      break
+    }
+  }
+  if {$kept} {
+    incr clock_resized
+  } else {
+    $driver swapMaster $master
+  }
+}
+lassign [clock_pin_slews $clock_slew_limit] clock_worst_after clock_over_after
+lappend summary [format "eco: %d register clock pins over %.0f ps (worst %.1f ps) on %d tree buffers, %d sized up;\
+%d pins over after (worst %.1f ps)" [llength $clock_over] $clock_slew_limit $clock_worst_before \
+[dict size $clock_drivers] $clock_resized [llength $clock_over_after] $clock_worst_after]
+puts [lindex $summary end]
+
 set summary [concat $summary [report_state "after repair"]]
-lappend summary [format "eco: worst register clock-pin slew %.1f ps after repair" \
-  [lindex [clock_pin_slews 1e9] 0]]
 lappend summary "eco: SLVT [slvt_count] of [llength [$block getInsts]] cells"
 
 # LEGALIZATION

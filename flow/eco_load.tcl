@@ -56,10 +56,12 @@ proc slvt_count {} {
 }
 
 # The worst slew on a register's clock pin over the corners loaded, the
-# register files' own clock pins left out; the pins above a limit are listed.
+# register files' own clock pins left out; the pins above a limit are listed
+# by name and as the timer's pins.
 proc clock_pin_slews {limit} {
   set worst 0
   set over {}
+  set over_pins {}
   foreach pin [all_registers -clock_pins] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
     set vertex [lindex [$pin vertices] 0]
@@ -67,7 +69,8 @@ proc clock_pin_slews {limit} {
     set worst [expr {max($worst, $slew)}]
     if {$slew > $limit} {
       lappend over [get_full_name $pin]
+      lappend over_pins $pin
     }
   }
-  return [list $worst $over]
+  return [list $worst $over $over_pins]
 }
