@@ -7,8 +7,10 @@ each 100 MHz carrier, and both are instances of the same views. The copies
 share nothing. Each has its own clock, reset, AHB-Lite and supply pins, and
 each carries the downlink antenna bus of its own carrier.
 
-Layout figures name the run that made them. ``route-7`` is the latest
-layout, and it is not signed off (README).
+Layout figures name the run that made them. Most come from ``route-7``;
+the release build ``release-1.0`` follows the same floorplan, pins and
+power grid, and its sign-off figures (timing, IR drop, port registers, clock
+slew) are in the release record. Neither is signed off (README).
 
 Outline and pins
 ----------------

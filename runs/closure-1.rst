@@ -567,3 +567,23 @@ The Vt swaps of the repair session aim at 10 ps (``ECO_VT_SETUP_MARGIN``),
 since they move no wire, and the margin stands for the change that the full
 route after a buffer brings. The two hold buffers need that route, which was
 not run on ``route-7``: the release run carries the stage through it.
+
+ECO on the release build
+------------------------
+
+The release run (``runs/release-1.0.rst``) carried the ECO stage through its
+second route. Before its ECO the build read -3.6 ps of setup at SS, +1.1 ps
+of hold at FF, 2 slew misses and port registers up to 58.2 ps from the mean
+(SS, derated); after it sign-off read +10.3 ps and +3.3 ps, no slew miss,
+and port registers at 45.4 ps (189 of 1,288 over 40.69 ps). The swap
+session had read 35.5 ps on the first route. A single-corner SS session
+(SDC derates on) read ``u_bus_pipe/stage2_q[130]`` at +48.3 ps from the mean
+on the swapped database before the second route, and +47.4 ps on the final
+one, so the second route did not move it: the swap session never saw the
+register. Its list of port registers comes from timed paths from the inputs
+and to the outputs, as the tree stage's does (881 registers there), while
+``make design-report`` finds 1,313 by the ports' nets and sign-off counts
+1,288; the bus pipeline's second stage (271 registers at the south edge,
+mean +39.8 ps, worst +45.4 ps in the design report) is among those missed.
+The flow's own final report on the rerouted database read +10.3 ps of setup
+at SS and +3.3 ps of hold at FF, as sign-off did.

@@ -310,3 +310,21 @@ Runs
      - not routed
      - port registers of clk 31.8 to 24.3 ps from the mean (SS, derated), 1 clock driver in SLVT
      - closure-1
+   * - eco-rel (release-1.0)
+     - ECO on the release build's route; repair session stopped on RSZ-0074 (a4fbf0e), then swap, repair and second route (9a2e3d1)
+     - -3.6 before, +11.3 after repair
+     - 0.0 after repair
+     - +1.1 before, +3.1 after repair, at FF
+     - n/a
+     - 20,775, 1,898, 1,048, 6, 0 violations; 0 left
+     - 7 Vt swaps in the swap session, 5 slew buffers, 2 hold buffers; 89,813 nets routed from their guides
+     - release-1.0
+   * - release-1.0
+     - make signoff from a clean checkout, GDS and every check; SIGNOFF FAIL
+     - +10.3
+     - 0.0
+     - +3.3 at FF
+     - 0
+     - DRC and LVS pass
+     - 95,144 cells; port registers 45.4 ps at SS and clock-pin slew 63.3 ps at TT open
+     - release-1.0

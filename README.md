@@ -10,7 +10,8 @@ baseband chip carries two copies, one per 100 MHz carrier.
 
 ![Unit map of sca, run route-7 (make unit-map)](runs/unit_map_route_7.png)
 
-The picture shows the final layout of `route-7` by unit: the power column and
+The picture shows the final layout of `route-7` (the floorplan and unit
+placement of `release-1.0` follow the same scripts) by unit: the power column and
 covariance column A back to back left of the middle, covariance column B to
 their east, the DFT and power logic in the west, product, merge and
 covariance update logic in the channel, and readout, registers and the bus
@@ -24,48 +25,57 @@ integration notes are `doc/integration.rst`. Run records are in `runs/`.
 ## Status
 
 The RTL is frozen at commit 50fb823, and the outline is fixed at 138.672 x
-194.130 um. The frozen RTL has been taken to a routed layout with fill and
-GDS (`route-7`), and a full `signoff run` has judged it in both modes
-(`signoff-3`, then `signoff-3b` on the updated pending rows: every miss
-under its row, so SIGNOFF OPEN). The block is **not signed off**: setup at SS misses by 30.9 ps, hold at FF by 5.1 ps on
-one scan input, 10 pins exceed the slew limit and one clock pin the clock
-slew limit. Each miss has a row in `signoff/pending`. Release 1.0 has not
-been made. DRC, LVS, routing, equivalence, the RTL comparison, the gate-level
-bench, IR drop, power, crossings and the constraint checks pass.
+194.130 um. Release 1.0 was run with `make signoff` from a clean checkout
+(`runs/release-1.0.rst`): the layout `release-1.0` was built from the frozen
+RTL to GDS, repaired by the post-route ECO stage and judged by `signoff run`.
+**Release 1.0 is not signed off**: the verdict is SIGNOFF FAIL on two
+checks.
+
+- Port registers of `clk`: 45.4 ps from the mean clock arrival at SS
+  (189 of 1,288 registers over the specification's 40.69 ps), 42.1 ps at TT,
+  40.8 ps at FF, all in the bus pipeline's second stage.
+- Clock-pin slew: 63.3 ps at TT against 60 ps on 13 pins under one tree
+  buffer in `u_product` (pending row in `signoff/pending`).
+- The `record` check failed because the build's figures differ from those
+  recorded on `route-7`; `signoff-4` records them.
+
+Setup and hold at every corner, slew, capacitance and fanout, IR drop, DRC,
+LVS, routing, equivalence, the RTL comparison, the gate-level bench,
+crossings, power and the constraint checks pass. The tag `v1.0` marks the
+commit that the release run ended on (46f8367).
 
 | target (specification) | measured | run |
 |---|---|---|
-| clock 813.8 ps at SS, 5% OCV, extracted | setup WNS -30.9 ps (24 endpoints, TNS -289.0 ps) | `signoff-3` on `route-7` |
-| hold at every corner | TT met; -5.1 ps at FF on one endpoint (`scan_in[0]` into the first flop of chain 0) | `signoff-3` on `route-7` |
-| slew, capacitance and fanout limits | 10 pins over the 320 ps slew limit at SS (worst 343 ps); capacitance and fanout met | `signoff-3` on `route-7` |
-| clock slew at most 60 ps | one clock pin at 65.2 ps at TT (`u_select/capture_index[1]`) | `signoff-3` on `route-7` |
-| one vector per four cycles, sustained | 4.000 cycles per vector | `function-4` (bench `workload`) |
-| full rate while every port ends a hop in one round, readouts waiting | 4.000 | `function-4` (bench `hopend_burst`) |
-| results bit-exact to the reference model | bench passes on RTL, and on the synthesized and routed netlists from four starts each (24 of 24) | `function-4`, `signoff-3` |
+| clock 813.8 ps at SS, 5% OCV, extracted | setup WNS +10.3 ps at SS; TT +144.5, FF +206.0 | `release-1.0` |
+| hold at every corner | +3.3 ps at FF, +10.5 at TT, +13.4 at SS | `release-1.0` |
+| slew, capacitance and fanout limits | met; worst slew 312.5 ps against 320 ps at SS | `release-1.0` |
+| clock slew at most 60 ps at TT | 63.3 ps on 13 pins of one tree buffer (open) | `release-1.0` |
+| port registers within 40 ps of the mean clock arrival | 45.4 ps at SS, 42.1 at TT, 40.8 at FF (open) | `release-1.0` |
+| one vector per four cycles, sustained | 4.000 cycles per vector | `function-4` (bench `workload`), `release-1.0` |
+| full rate while every port ends a hop in one round, readouts waiting | 4.000 | `function-4` (bench `hopend_burst`), `release-1.0` |
+| results bit-exact to the reference model | bench passes on RTL, and on the synthesized and routed netlists (24 of 24) | `release-1.0` |
 | line and branch coverage 90% | 99.32% and 98.89% | `function-4` |
-| mutants 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `function-4` |
-| netlist equal to the synthesized netlist and to the RTL | equivalence and RTL comparison pass on the routed netlist | `signoff-3` |
-| crossings and structure | pass on the routed netlist | `signoff-3` |
-| DRC, LVS, routing | pass; 0 router violations, 662,901 um of wire on M2 to M7 | `signoff-3`, `route-7` |
-| IR drop at most 3% | 2.70% on VDD, 2.72% on VSS | `signoff-3` |
-| power on the workload (TT) | 105.11 mW | `signoff-3` |
-| SLVT at most 25% of cells | 14.78% of 91,526 cells (13.03% of the area) | `make design-report` on `route-7` |
-| outline 138.672 x 194.130 um (fixed), 53% utilization | 138.672 x 194.130 um, 53% placed, 56.8% routed | `route-7`, `make design-report` |
-| about 50,000 placed cells (estimate) | 84,448 placed, 91,526 routed (sizing rule: runs/sizing.rst) | `route-7` |
+| mutants 85% of 30, 70% of 20 in control | 27 of 30 (90.0%), 20 of 20 | `function-4`, `release-1.0` |
+| netlist equal to the synthesized netlist and to the RTL | equivalence and RTL comparison pass on the routed netlist | `release-1.0` |
+| crossings and structure | pass on the routed netlist | `release-1.0` |
+| DRC, LVS, routing | pass; 0 router violations, 656,305 um of wire on M2 to M7 | `release-1.0` |
+| IR drop at most 3% | 2.70% on VDD, 2.72% on VSS | `release-1.0` |
+| power on the workload (TT) | 105.01 mW | `release-1.0` |
+| SLVT at most 25% of cells | 13.46% (12,807 of 95,144 cells, ECO report) | `release-1.0` |
+| outline 138.672 x 194.130 um (fixed) | 138.672 x 194.130 um (26,920 um2) | `release-1.0` |
+| about 50,000 placed cells (estimate) | 84,373 placed, 95,144 after the ECO (sizing rule: runs/sizing.rst) | `release-1.0` |
 | per-bank loop slack at SS with OCV | macro to R1 +123.1 to +190.5 ps, R1 to R1 +283.4 to +334.0 ps (extracted) | `make loops` on `route-7` (runs/loops-route-7.rst) |
-| port registers within 40 ps of the mean clock arrival | -23.2 to +31.2 ps at SS, -14.4 to +27.8 ps at FF (extracted) | `make design-report` on `route-7` |
 | macro clock pins about 40 ps ahead of their bank's flops | 37.4 to 54.9 ps at SS, 12.6 to 40.0 ps at FF (extracted) | `make design-report` on `route-7` |
-| clock insertion and skew at the registers | clk 341 to 417 ps at SS (skew 75.9 ps), 200 to 258 ps at FF | `make design-report` on `route-7` |
-| no control output unknown after reset | 8 passed, 0 failed | `make reset-sim` |
-| scan shift through every chain | 8 of 8 chains on the routed netlist | `make scan-sim SCAN_DATABASE=8_final` on `route-7` |
-| two-cycle bus latency on a netlist | passes on the routed netlist (9,999 cycles of 265 bits, zero-delay cell models); seen to fail at latencies 1 and 3 on the tree netlist | `make bus-sim` on `route-7` and `cts-1` |
-| two-cycle bus latency with SS delays | passes (503 cycles of 265 bits, SDF at SS on the bus cone, outputs 521 to 627 ps after the clock edge at the port); seen to fail at latencies 1 and 3 | `make bus-sim-sdf` on `route-7` (`bus-sdf-7`) and `route-6` |
+| no control output unknown after reset | 8 passed, 0 failed | `make reset-sim` in `release-1.0` |
+| scan shift through every chain | 8 of 8 chains on the routed netlist | `make scan-sim` on `route-7` |
+| two-cycle bus latency on a netlist | passes on the routed netlist (zero-delay cell models); seen to fail at latencies 1 and 3 on the tree netlist | `make bus-sim` on `route-7` and `cts-1` |
+| two-cycle bus latency with SS delays | passes (503 cycles of 265 bits, SDF at SS on the bus cone); seen to fail at latencies 1 and 3 | `make bus-sim-sdf` on `route-7` (`bus-sdf-7`) and `route-6` |
 
-Figures from the runs named in the table (records in `runs/`, the closure
-runs in `runs/closure-1.rst`, sign-off figures in `runs/signoff.csv`). The
-layout figures come from the flow at commit e63fa89, with one step by hand:
-the ECO stage failed on `route-7`, and its database was copied unchanged to
-the final stage.
+The `release-1.0` figures come from the run of commits 0b9fbd3 to 46f8367
+recorded in `runs/release-1.0.rst`; the `route-7` figures from commit e63fa89
+with one step by hand (its ECO stage failed and the routed database was
+copied to the final stage). The closure runs are in `runs/closure-1.rst`,
+sign-off figures in `runs/signoff.csv`.
 
 ## Closed and open
 
@@ -73,38 +83,43 @@ Closed: the specification, reference model, full-size RTL at `TRACKED_BEAMS` =
 3 and its freeze, the self-checking bench with coverage and mutants,
 constraints for both modes, synthesis, floorplan with the fixed outline, power
 grid, scan insertion, placement with the bus registers at their edges, clock
-tree within the fanout limit, global and detailed route, fill and GDS, the
-hand-off views with their read-back, and the own checks (reset and scan
-simulations, bus latency on a netlist, per-bank loop report, design report,
-hold buffer report), each seen to fail once on a bad input.
+tree within the fanout limit, global and detailed route, the post-route ECO
+stage (Vt swaps on extracted parasitics, then buffers and a second route),
+setup, hold and slew at every corner, IR drop, fill and GDS, the hand-off
+views with their read-back, and the own checks (reset and scan simulations,
+bus latency on a netlist, per-bank loop report, design report, hold buffer
+report), each seen to fail once on a bad input.
 
 Open:
 
-- Setup at SS, hold at FF, slew and one clock pin's slew on the routed
-  layout (`signoff/pending`). The post-route ECO stage repairs them on extracted parasitics, but its
-  detailed route stopped on pins without access (DRT-1231) on `route-6` and
-  on `route-7`, so the layout went to sign-off unrepaired
+- Port registers of `clk` at 45.4 ps at SS on `release-1.0`, the bus
+  pipeline's second stage at the south edge. The ECO's port-register swaps
+  take their list from timed paths to and from the ports and miss those
+  registers, which `make design-report` and sign-off count; the second route
+  did not move them (+48.3 ps before it, +47.4 ps after, SS derated).
+- Clock-pin slew of 63.3 ps at TT on one tree buffer's net in `u_product`:
+  neither an SLVT swap nor another size of the buffer brings it under 60 ps;
+  the net would have to be split.
+- Any ECO that adds a cell routes the whole block again (70 to 85 minutes at
+  14 threads): a route of the changed nets alone stopped on DRT-1231
   (`runs/closure-1.rst`).
-- The global-route estimate reads 28 to 42 ps better than extraction on the
-  worst setup paths, x1 flops on long nets.
-- About 4,500 hold buffers (5% of the cells) come from the tree's shape: the
-  clock gates and the ungated flops hang on separate trees from the clock
-  port, so those paths get no CRPR (`make hold-report`). A common trunk has
-  not been tried.
-- The flow repeats exactly except for synthesis, whose buffer order follows
-  the environment; `SYNTH_INSBUF = 0` fixes it and is in the flow after
-  `route-7`, which was built before it. A rebuild of the closed layout from a
-  clean checkout has not been run.
+- About 4,300 hold buffers (3,735 at the tree, 609 at global route on
+  `release-1.0`) come from the tree's shape: the clock gates and the ungated
+  flops hang on separate trees from the clock port, so those paths get no
+  CRPR (`make hold-report` on `route-7`). A common trunk has not been tried.
+- The release run had to be started again four times as the ECO stage
+  changed (`runs/release-1.0.rst`); the stages before the ECO ran once.
 - Three mutants survive; the white-box checks of `tb/sca_checks.sv` catch
   them on the RTL, but the mutant runs cannot see bound checks
   (`runs/verification.rst`).
 - The bus latency simulation with SS delays annotates the bus cone only,
   since Icarus did not finish a whole-chip SDF in two hours; hold-side
   delays are not simulated.
-- The macro clock lead reaches 54.9 ps at SS at power bank 2, against its
-  aim of about 40 ps.
-- Release 1.0 (the release run from a clean checkout, tag and sign-off) has
-  not been made.
+- The macro clock lead reaches 54.9 ps at SS at power bank 2 on `route-7`,
+  against its aim of about 40 ps.
+- The per-bank loop report, the design report and the integration notes
+  carry `route-7` figures; the release run's own checks are listed in
+  `runs/release-1.0.rst`.
 
 ## Tools
 
