@@ -68,6 +68,16 @@ The ECO changes between the commits, each from a named failure:
   is a BUFx24 already; BUFx16f and BUFx12f read 66.2 and 68.5 ps against
   64.8 ps (slow corner), so none was kept.
 
+Layout
+------
+
+.. image:: unit_map_release_1_0.png
+   :alt: Unit map of the release build (make unit-map on release-1.0)
+
+``make unit-map`` on the final database of ``release-1.0``: the register
+files in two columns left of the middle, covariance bank 2 to their east,
+the bus pipeline in the east under its pins on the north and south edges.
+
 Stages
 ------
 
@@ -183,3 +193,47 @@ the RTL comparison and the gate-level bench. What failed:
 The lock is not found from the release folder (it sits beside the working
 checkout), so ``lock`` is not applicable here; the run below, from the
 working checkout on the same build, compares it.
+
+Own checks and views
+--------------------
+
+``flow/signoff.sh`` ran them after ``signoff run`` on the final database;
+its summary line is ``7 passed, 2 failed`` (the failures are ``signoff run``
+and ``make design-report``):
+
+.. code-block:: text
+
+   make reset-sim      8 passed, 0 failed
+   make scan-sim       8 passed, 0 failed (chains 0 to 6 on clk, 1,958 or 1,959 flops; chain 7 on hclk, 28)
+   make bus-sim        bus latency 2: PASS, 9999 cycles of 265 bits checked, 0 mismatched
+   make loops          every loop slack is positive (runs/loops-release-1.0.rst)
+   make design-report  FAIL: south port registers u_bus_pipe/stage2_q[*] up to +45.4 ps from the clk mean
+   make hold-report    4252 chains of 4346 hold buffers traced
+   make views          LEF, netlist, SDC func and shift, Liberty at SS, TT and FF, SPEF, GDS
+   make views-check    views: 10 passed, 0 failed
+
+The design report at SS (``reports/design_slow.txt``):
+
+.. code-block:: text
+
+   SLVT 12807 of 91332 standard cells, 14.02% by count (limit 25.0%), 12.41% by area
+   clock  registers      min     mean      max     skew
+   clk        13711    350.3    388.4    434.2     83.9
+   hclk          30    119.7    120.6    121.5      1.8
+   edge   clock  registers      min     mean      max  furthest register (offset)
+   north  clk          265    +15.9    +22.0    +26.5  u_bus_pipe/stage1_q[221]$_DFF_P_ (+26.5)
+   east   clk          155     -4.3     +0.6    +26.6  u_readout/cov_tuser[14]$_DFFE_PP_ (+26.6)
+   south  clk          271    -25.4    +39.8    +45.4  u_bus_pipe/stage2_q[130]$_DFF_P_ (+45.4)
+   west   clk          597    -22.9     +1.8    +31.9  u_srs_in/tlast_err$_SDFF_PP0_ (+31.9)
+   macro clocks ahead of their bank's flops by 35.9 to 53.9 ps
+
+Since the slow half failed, make did not run the fast half of the design
+report.
+
+Time
+----
+
+The last ``make signoff`` ran 8,259 s (2 h 18 min, ECO to the own checks);
+from the first start at 00:44:55 to its end at 05:55:34 took 5 h 11 min,
+including the stops above. The stages before the ECO took 2,332 s plus the
+detailed route's 5,028 s.

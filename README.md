@@ -8,10 +8,9 @@ covariance of its three strongest beams. It is one flat ASAP7 hard macro at
 265-wire downlink antenna bus through with exactly two cycles of latency. The
 baseband chip carries two copies, one per 100 MHz carrier.
 
-![Unit map of sca, run route-7 (make unit-map)](runs/unit_map_route_7.png)
+![Unit map of sca, run release-1.0 (make unit-map)](runs/unit_map_release_1_0.png)
 
-The picture shows the final layout of `route-7` (the floorplan and unit
-placement of `release-1.0` follow the same scripts) by unit: the power column and
+The picture shows the final layout of `release-1.0` by unit: the power column and
 covariance column A back to back left of the middle, covariance column B to
 their east, the DFT and power logic in the west, product, merge and
 covariance update logic in the channel, and readout, registers and the bus
@@ -61,14 +60,15 @@ commit that the release run ended on (46f8367).
 | DRC, LVS, routing | pass; 0 router violations, 656,305 um of wire on M2 to M7 | `release-1.0` |
 | IR drop at most 3% | 2.70% on VDD, 2.72% on VSS | `release-1.0` |
 | power on the workload (TT) | 105.01 mW | `release-1.0` |
-| SLVT at most 25% of cells | 13.46% (12,807 of 95,144 cells, ECO report) | `release-1.0` |
+| SLVT at most 25% of cells | 14.02% of 91,332 standard cells (12.41% of their area), tap and filler cells left out | `make design-report` in `release-1.0` |
 | outline 138.672 x 194.130 um (fixed) | 138.672 x 194.130 um (26,920 um2) | `release-1.0` |
 | about 50,000 placed cells (estimate) | 84,373 placed, 95,144 after the ECO (sizing rule: runs/sizing.rst) | `release-1.0` |
-| per-bank loop slack at SS with OCV | macro to R1 +123.1 to +190.5 ps, R1 to R1 +283.4 to +334.0 ps (extracted) | `make loops` on `route-7` (runs/loops-route-7.rst) |
-| macro clock pins about 40 ps ahead of their bank's flops | 37.4 to 54.9 ps at SS, 12.6 to 40.0 ps at FF (extracted) | `make design-report` on `route-7` |
+| per-bank loop slack at SS with OCV | macro to R1 +142.8 to +211.9 ps, R1 to R1 +286.1 to +337.4 ps (extracted) | `make loops` in `release-1.0` (runs/loops-release-1.0.rst) |
+| macro clock pins about 40 ps ahead of their bank's flops | 35.9 to 53.9 ps at SS (extracted) | `make design-report` in `release-1.0` |
+| clock insertion and skew at the registers | clk 350.3 to 434.2 ps at SS (skew 83.9 ps) | `make design-report` in `release-1.0` |
 | no control output unknown after reset | 8 passed, 0 failed | `make reset-sim` in `release-1.0` |
-| scan shift through every chain | 8 of 8 chains on the routed netlist | `make scan-sim` on `route-7` |
-| two-cycle bus latency on a netlist | passes on the routed netlist (zero-delay cell models); seen to fail at latencies 1 and 3 on the tree netlist | `make bus-sim` on `route-7` and `cts-1` |
+| scan shift through every chain | 8 of 8 chains on the routed netlist | `make scan-sim` in `release-1.0` |
+| two-cycle bus latency on a netlist | passes on the routed netlist (9,999 cycles of 265 bits, zero-delay cell models); seen to fail at latencies 1 and 3 on the tree netlist | `make bus-sim` in `release-1.0`, `cts-1` |
 | two-cycle bus latency with SS delays | passes (503 cycles of 265 bits, SDF at SS on the bus cone); seen to fail at latencies 1 and 3 | `make bus-sim-sdf` on `route-7` (`bus-sdf-7`) and `route-6` |
 
 The `release-1.0` figures come from the run of commits 0b9fbd3 to 46f8367
@@ -115,11 +115,11 @@ Open:
 - The bus latency simulation with SS delays annotates the bus cone only,
   since Icarus did not finish a whole-chip SDF in two hours; hold-side
   delays are not simulated.
-- The macro clock lead reaches 54.9 ps at SS at power bank 2 on `route-7`,
-  against its aim of about 40 ps.
-- The per-bank loop report, the design report and the integration notes
-  carry `route-7` figures; the release run's own checks are listed in
-  `runs/release-1.0.rst`.
+- The macro clock lead reaches 53.9 ps at SS at covariance bank 1 on
+  `release-1.0`, against its aim of about 40 ps.
+- `make design-report` fails on `release-1.0` on the same port registers as
+  sign-off, so its fast-corner half did not run; the integration notes carry
+  `route-7` figures besides those the release record gives.
 
 ## Tools
 
