@@ -237,3 +237,26 @@ The last ``make signoff`` ran 8,259 s (2 h 18 min, ECO to the own checks);
 from the first start at 00:44:55 to its end at 05:55:34 took 5 h 11 min,
 including the stops above. The stages before the ECO took 2,332 s plus the
 detailed route's 5,028 s.
+
+Sign-off from the working checkout (signoff-4)
+----------------------------------------------
+
+``signoff run signoff/sca.toml -D flow=<release build> -j 8 --record --out
+build/signoff_release``, from the working checkout at 46f8367 on the
+release build, compares the lock and records the build's figures in
+``runs/signoff.csv`` (30 minutes, beside the release run's own checks):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  clocks       11 of 16 items passed, 1646 s
+           fail port_skew/func/SS/clk: 0.045414 ns (at most 0.04069), u_bus_pipe/stage2_q[130]$_DFF_P_/CLK at 0.4338, mean 0.3884; 189 of 1288 port registers over
+           fail port_skew/func/TT/clk: 0.042145 ns (at most 0.04069), ...; 15 of 1288 port registers over
+           fail port_skew/func/FF/clk: 0.040783 ns (at most 0.04069), ...; 2 of 1288 port registers over
+           fail slew/func/TT: 63.311 ps (at most 60), u_product/gen_unit[2].bi[1]$_DFF_P_/CLK; 13 of 13741 pins over [open: ...]
+           fail slew/shift/TT: 63.311 ps (at most 60), ...; 13 of 13741 pins over [open: ...]
+   SIGNOFF FAIL sca (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed as in the release run. The pending row for the
+port registers (``sca:clocks:port_skew/*``) was written while this run was
+going, and it did not apply to it; no run has judged that row yet.

@@ -328,3 +328,12 @@ Runs
      - DRC and LVS pass
      - 95,144 cells; port registers 45.4 ps at SS and clock-pin slew 63.3 ps at TT open
      - release-1.0
+   * - signoff-4 (release-1.0)
+     - every check with --record, from the working checkout; SIGNOFF FAIL on clocks alone
+     - +10.3
+     - 0.0
+     - +3.3 at FF
+     - 0
+     - DRC and LVS pass
+     - lock passes; figures recorded in signoff.csv
+     - release-1.0

@@ -2,16 +2,16 @@ name,figure,value
 sca,bench_burst_cycles_per_vector,4
 sca,bench_cycles_per_vector,4
 sca,bench_hold_cycles_per_vector,4
-sca,cell_area_um2,13245
+sca,cell_area_um2,13215.5
 sca,core_area_um2,26206.2
 sca,die_area_um2,26920.4
 sca,excepted_endpoints,64
 sca,exceptions,16
-sca,hold_slack_ns,-0.005087
+sca,hold_slack_ns,0.00327
 sca,max_delays_ns,0.8138
 sca,period_ns,0.8138
-sca,power_mw,105.112
-sca,setup_slack_ns,-0.030898
-sca,synth_cells,86879
+sca,power_mw,105.009
+sca,setup_slack_ns,0.010331
+sca,synth_cells,85188
 sca,timed_endpoints,57130
-sca,wire_length_um,660317
+sca,wire_length_um,656305

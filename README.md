@@ -36,7 +36,9 @@ checks.
 - Clock-pin slew: 63.3 ps at TT against 60 ps on 13 pins under one tree
   buffer in `u_product` (pending row in `signoff/pending`).
 - The `record` check failed because the build's figures differ from those
-  recorded on `route-7`; `signoff-4` records them.
+  recorded on `route-7`. `signoff-4`, run from the working checkout on the
+  same build, recorded them in `runs/signoff.csv` and passed the lock
+  comparison; it ended SIGNOFF FAIL on `clocks` alone.
 
 Setup and hold at every corner, slew, capacitance and fanout, IR drop, DRC,
 LVS, routing, equivalence, the RTL comparison, the gate-level bench,
