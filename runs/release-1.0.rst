@@ -129,7 +129,7 @@ Sign-off
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock folder is found beside the release folder, so nothing was compared)
    PASS  size         2 of 2 items passed, 40 s
    PASS  structure    7 of 7 items passed, 54 s
    PASS  placement    4 of 4 items passed, 62 s
