@@ -104,6 +104,57 @@ lappend summary [format "eco: %d register clock pins over %.0f ps (worst %.1f ps
 [dict size $clock_drivers] $clock_resized [llength $clock_over_after] $clock_worst_after]
 puts [lindex $summary end]
 
+# CLOCK BUFFERS AWAY FROM THEIR SINKS
+# A tree buffer that still drives register clock pins over the limit, and
+# stands further than half the tree's cluster diameter (25 um of the 50 um
+# that flow/cts.tcl sets) from the median of its sinks, drives its whole
+# cluster through one long wire: on the release build, the u_product buffer
+# behind the TT clock-slew misses stood 55 um below its 16 sinks. It moves to
+# the median of its sinks, and the buffer ahead of it drives the long wire
+# to one load in its place. Its nets are routed again with the rest, so the
+# move is judged on the parasitics extracted after that route; with the
+# placement estimate on both sides, that move took the sinks' TT slew from
+# 82.9 to 16.5 ps and their arrival 7 ps earlier.
+set clock_move_distance 25.0
+set clock_moved {}
+set clock_moved_names [dict create]
+set units [$block getDbUnitsPerMicron]
+lassign [clock_pin_slews $clock_slew_limit] clock_worst clock_over clock_over_pins
+set clock_drivers [dict create]
+foreach pin $clock_over_pins {
+  set driver [net_driver [sta::sta_to_db_pin $pin]]
+  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    dict set clock_drivers [$driver getName] $driver
+  }
+}
+dict for {name driver} $clock_drivers {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set median_x [lindex $xs [expr {[llength $xs] / 2}]]
+  set median_y [lindex $ys [expr {[llength $ys] / 2}]]
+  lassign [$driver getLocation] x y
+  set distance [expr {double(abs($x - $median_x) + abs($y - $median_y)) / $units}]
+  if {$distance <= $clock_move_distance} continue
+  $driver setLocation $median_x $median_y
+  # Left out of the snapshot, it is legalized with the new cells, and its
+  # nets lose their wires.
+  dict unset before [$driver getName]
+  dict set clock_moved_names [$driver getName] 1
+  lappend clock_moved [format "%s (%.1f um)" [$driver getName] $distance]
+}
+lappend summary [format "eco: %d tree buffers with clock pins over %.0f ps stood over %.0f um from their sinks'\
+median and moved there: %s" [llength $clock_moved] $clock_slew_limit $clock_move_distance \
+[expr {[llength $clock_moved] ? [join $clock_moved {, }] : "none"}]]
+puts [lindex $summary end]
+
 set summary [concat $summary [report_state "after repair"]]
 lappend summary "eco: SLVT [slvt_count] of [llength [$block getInsts]] cells"
 
@@ -128,6 +179,8 @@ foreach inst [$block getInsts] {
       }
       continue
     }
+    incr resized
+  } elseif {[dict exists $clock_moved_names $name]} {
     incr resized
   } else {
     incr added

@@ -206,6 +206,10 @@ proc instance_of {pin} {
   set name [get_full_name $pin]
   return [string range $name 0 [string last / $name]-1]
 }
+# The port registers are the registers that the data ports reach through
+# logic alone, found as make design-report finds them: timed paths, one to
+# an endpoint, name only the worst register behind an output, and missed the
+# bus pipeline's second stage.
 set port_inputs {}
 foreach port [all_inputs -no_clocks] {
   if {[get_full_name $port] ni {rst_n scan_en test_mode}} {
@@ -213,11 +217,11 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set port_registers {}
-foreach path_end [find_timing_paths -from $port_inputs -group_path_count 100000 -endpoint_path_count 1] {
-  lappend port_registers [instance_of [$path_end pin]]
+foreach cell [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] {
+  lappend port_registers [get_full_name $cell]
 }
-foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
-  lappend port_registers [instance_of [lindex [[$path_end path] pins] 0]]
+foreach cell [get_fanin -to [all_outputs] -flat -startpoints_only -only_cells] {
+  lappend port_registers [get_full_name $cell]
 }
 set port_registers [lsort -unique $port_registers]
 set register_clock_pins [dict create]
@@ -315,8 +319,8 @@ foreach entry $order {
     }
   }
 }
-lappend summary [format "eco: port registers of clk within %.1f ps of the mean at SS (derated) before the swaps,\
-%.1f ps after; %d clock drivers tried, %d kept (window %.0f ps)" $first_port_worst \
+lappend summary [format "eco: %d port registers of clk within %.1f ps of the mean at SS (derated) before the swaps,\
+%.1f ps after; %d clock drivers tried, %d kept (window %.0f ps)" [dict size $offsets] $first_port_worst \
 [worst_offset [port_offsets]] $port_tried $port_kept $port_window]
 puts [lindex $summary end]
 
