@@ -100,7 +100,7 @@ $(FLOW)/route.env: $(call hash,flow/config.mk)
 
 ROUTE_ENV = set -a && . ./$(FLOW)/route.env && set +a && $(STAGE_ENV)
 
-.PHONY: cts groute route eco final gds
+.PHONY: cts groute route eco eco-last final gds
 
 # CLOCK TREE
 $(FLOW)/6_cts.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/5_place.odb flow/cts.tcl flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc flow/settings.mk)
@@ -166,8 +166,35 @@ $(FLOW)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_rou
 
 eco: $(FLOW)/7_eco.odb
 
+# LAST SWAPS
+# The second route moves what the ECO's sessions judged on the first route's
+# parasitics: on release 1.1, the tree buffer that the repair session moved
+# took its sinks' clock 15 ps earlier at FF and left one scan path 1.9 ps
+# short of hold. The swap session therefore runs once more on the ECO's
+# routed database with its own extraction. Vt swaps keep every wire, so the
+# extraction stays exact and no route follows. The session reads its
+# database and parasitics by fixed names in its folder, which here is a
+# folder of its own.
+$(FLOW)/7_eco.spef: $(call hash,$(FLOW)/stage.env $(FLOW)/7_eco.odb flow/extract.tcl)
+	$(STAGE_ENV) EXTRACT_DB=$(FLOW)/7_eco.odb EXTRACT_SPEF=$@ $(call OPENROAD,7_eco_extract) flow/extract.tcl
+
+$(FLOW)/7_eco_last.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_eco.odb $(FLOW)/7_eco.spef flow/eco_load.tcl flow/eco_swap.tcl flow/corners.tcl flow/sca_func.sdc) \
+  $(HASHES)/eco.settings
+	rm -rf $(FLOW)/eco_last && mkdir -p $(FLOW)/eco_last/reports
+	ln -s ../7_eco.odb $(FLOW)/eco_last/7_eco.odb
+	ln -s ../7_eco.spef $(FLOW)/eco_last/7_route.spef
+	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) FLOW_DIR=$(FLOW)/eco_last ECO_INPUT=7_eco.odb \
+	  ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
+	  /usr/bin/time -f '7_eco_last %e s' -a -o $(FLOW)/times.txt \
+	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW)/logs/7_eco_last.log flow/eco_swap.tcl
+	cp $(FLOW)/eco_last/reports/7_eco.txt $(FLOW)/reports/7_eco_last.txt
+	mv $(FLOW)/eco_last/7_eco_swap.odb $@
+
+eco-last: $(FLOW)/7_eco_last.odb
+
 # FILL
-$(FLOW)/8_final.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_eco.odb flow/finish.tcl flow/corners.tcl flow/sca_func.sdc)
+$(FLOW)/8_final.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_eco_last.odb flow/finish.tcl flow/corners.tcl flow/sca_func.sdc)
 	$(ROUTE_ENV) $(call OPENROAD,8_final) flow/finish.tcl
 
 $(FLOW)/8_final.def: $(FLOW)/8_final.odb

@@ -1,5 +1,5 @@
 source $::env(FLOW_SCRIPTS)/corners.tcl
-read_db $::env(FLOW_DIR)/7_eco.odb
+read_db $::env(FLOW_DIR)/7_eco_last.odb
 
 # FILL
 # Decap cells are left out, because after routing they can break spacing to
