@@ -210,7 +210,9 @@ $(FLOW)/klayout.lyt: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$KLAYOUT_TECH_FILE --output $@ \
 	  --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --reference-dir $(FLOW)
 
-$(FLOW)/8_final.gds: $(FLOW)/8_final.def $(FLOW)/klayout.lyt
+# The DEF has no recipe of its own, so make does not read its date again
+# after the final stage writes it; the GDS follows the final database too.
+$(FLOW)/8_final.gds: $(FLOW)/8_final.odb $(FLOW)/8_final.def $(FLOW)/klayout.lyt
 	set -a && . ./$(FLOW)/route.env && set +a && GDS_ALLOW_EMPTY=fakeregfile_64x64 \
 	/usr/bin/time -f '8_gds %e s' -a -o $(FLOW)/times.txt \
 	klayout -zz -rd design_name=sca -rd in_def=$(FLOW)/8_final.def -rd in_files="$$GDS_FILES" \
