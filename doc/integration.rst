@@ -7,10 +7,9 @@ each 100 MHz carrier, and both are instances of the same views. The copies
 share nothing. Each has its own clock, reset, AHB-Lite and supply pins, and
 each carries the downlink antenna bus of its own carrier.
 
-Layout figures name the run that made them. Most come from ``route-7``;
-the release build ``release-1.0`` follows the same floorplan, pins and
-power grid, and its sign-off figures (timing, IR drop, port registers, clock
-slew) are in the release record. Neither is signed off (README).
+Layout figures name the run that made them. They come from the release
+build ``release-1.1`` (README, and the run's record) unless a figure names
+another run.
 
 Outline and pins
 ----------------
@@ -27,7 +26,7 @@ M7, although the floorplan allows them.
    * - edge
      - ports
      - pins
-     - position on route-7 (um)
+     - position on release-1.1 (um)
    * - west
      - ``s_axis_srs_*`` spread over the edge in two halves, ``clk`` and
        ``rst_n`` between them
@@ -78,13 +77,13 @@ must stay within the rest of the chip's budget.
      - run
    * - static drop on ``VDD``
      - 2.70% (18.9 mV)
-     - route-7
+     - release-1.1
    * - static drop on ``VSS``
      - 2.72% (19.1 mV)
-     - route-7
+     - release-1.1
    * - power on the sustained workload at TT
-     - 105.11 mW
-     - route-7
+     - 105.1 mW
+     - release-1.1
 
 Clocks
 ------
@@ -103,19 +102,19 @@ Clocks
      - west
      - 1228.8 MHz (813.8 ps)
      - 25 ps, 8 ps
-     - 340.6 to 416.5 ps
-     - 199.9 to 257.5 ps
+     - 349.9 to 428.3 ps
+     - 205.6 to 270.6 ps
    * - ``hclk``
      - east
      - 400 MHz (2.5 ns), asynchronous to ``clk``
      - 75 ps, 8 ps
-     - 126.2 to 127.0 ps
-     - 70.9 to 71.7 ps
+     - 119.8 to 121.6 ps
+     - 67.7 to 69.6 ps
 
 Both clocks run at 100 MHz in scan shift. Every crossing between them is
 inside the block, so the chip needs no relation between the two. The
 insertion is counted from the clock pin to the register clock pins (``make
-design-report`` on ``route-7``, extracted, midpoint of early and late
+design-report`` on ``release-1.1``, extracted, midpoint of early and late
 arrival), and the timing models carry it as the minimum and maximum clock tree path of each
 clock pin. The chip should reach the ``clk`` and ``hclk`` pins earlier than
 its own registers by the block's mean insertion, so that the registers on
@@ -280,19 +279,19 @@ the functional SDC and the extracted parasitics. It carries:
 It leaves out:
 
 - OCV. The models carry no derate, so the chip applies its own to them. On
-  the views of route-7 the block's 5% derate took up to 55 ps of setup slack
+  the views of release-1.1 the block's 5% derate took 57.2 ps of setup slack
   from an SRS input at SS that the model does not show.
 - The drivers of the clock pins. The models assume an ideal edge at ``clk``
   and ``hclk``. The SDC's BUFx2_ASAP7_75t_L on ``clk`` would have added about
-  58 ps at SS and 24 ps at FF to every arc, and the chip's own driver takes
+  58 ps at SS and 24 ps at FF to every arc (route-7), and the chip's own driver takes
   its place.
 - The input transition. The constraints are single values taken at an ideal
-  edge on each input. Behind the specified BUFx2_ASAP7_75t_L the model was up
-  to 6.9 ps optimistic for setup and 6.5 ps pessimistic for hold at an SRS
-  input at SS (route-7).
+  edge on each input. Behind the specified BUFx2_ASAP7_75t_L the model was
+  7.4 ps optimistic for setup and 6.6 ps pessimistic for hold at an SRS
+  input at SS (release-1.1).
 - The early output paths. The clock-to-output arcs are the late paths, and
-  hold at an output uses them as well. On route-7 this made the model up to
-  18.3 ps optimistic for hold at a covariance output at SS.
+  hold at an output uses them as well. On release-1.1 this made the model
+  17.4 ps optimistic for hold at a covariance output at SS.
 - Scan shift. The models are in functional mode, so ``scan_en``,
   ``test_mode`` and ``scan_out`` have no arcs. Shift timing uses the netlist
   with ``sca_shift.sdc``.

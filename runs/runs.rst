@@ -337,3 +337,57 @@ Runs
      - DRC and LVS pass
      - lock passes; figures recorded in signoff.csv
      - release-1.0
+   * - eco-8a (release-1.0)
+     - ECO swap session with the port registers found from the ports' fan-in and fan-out, no route
+     - +11.3 at SS after the swaps
+     - 0.0
+     - +2.0 at FF
+     - n/a
+     - not routed
+     - 1,294 port registers; worst 58.2 to 36.6 ps (SS, derated), 15 clock drivers in SLVT; south edge +35.7 ps in the design report
+     - release-1.1
+   * - eco-8b (release-1.0)
+     - ECO repair session with the move of a tree buffer to its sinks, no route
+     - +11.3 at SS
+     - 0.0
+     - +3.1 at FF
+     - n/a
+     - not routed
+     - u_product leaf buffer moved 60.9 um; placement estimate of its sinks' TT slew 82.9 to 16.5 ps
+     - release-1.1
+   * - repeat-2 (release-1.1)
+     - synthesis to detailed route again in another folder, against release-1.0
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 router violations in both
+     - databases equal through the tree; global route equal in cells, nets and guides; extraction of the route equal
+     - release-1.1
+   * - eco-8c (release-1.1)
+     - swap session on the ECO's routed database with its extraction, no route
+     - +12.6 at SS
+     - 0.0
+     - -1.9 to +0.7 at FF
+     - n/a
+     - not routed
+     - 1 capture clock driver in SLVT
+     - release-1.1
+   * - release-1.1 (first verdict)
+     - make signoff from a clean checkout; SIGNOFF FAIL on one hold endpoint at FF
+     - +12.6
+     - 0.0
+     - -1.9 at FF
+     - 0
+     - DRC and LVS pass
+     - clocks pass: port registers 35.2 ps at SS, clock-pin slew within 60 ps at TT
+     - release-1.1
+   * - release-1.1
+     - the same run after the last swap session and the GDS rule; SIGNOFF PASS
+     - +12.6
+     - 0.0
+     - +0.7 at FF
+     - 0
+     - DRC and LVS pass
+     - 95,143 cells, SLVT 14.04%; every check passes
+     - release-1.1
