@@ -339,6 +339,21 @@ without the OCV derate; hold-side delays are not simulated. The bad inputs
 (latencies 1 and 3, a slow input buffer, a bypassed stage) were run on
 ``route-6`` and not again here.
 
+Release bars
+------------
+
+``signoff run signoff/sca.toml -D flow=<release build> -j 8 --release --out
+build/signoff_rel11``, from the working checkout at 6b7431e on the release
+build, beside the run's own checks (31 minutes):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS sca: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check passed as in the run above, with the same figures.
+
 Own checks and views
 --------------------
 

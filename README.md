@@ -31,7 +31,8 @@ and judged by `signoff run`. **Release 1.1 is signed off**: `signoff run`
 ended in SIGNOFF PASS (29 checks passed; not applicable: frozen, antenna,
 rebuilt, levels, faults), the lock comparison among them, and the own checks
 passed (reset and scan simulations, bus latency, loop report, design report,
-hold buffer report, and the views with their read-back: 9 of 9). The tag `v1.1` marks the commit that the run
+hold buffer report, and the views with their read-back: 9 of 9).
+`signoff run signoff/sca.toml --release` on the same build passed as well. The tag `v1.1` marks the commit that the run
 ended on (6b7431e).
 
 Release 1.0 (`runs/release-1.0.rst`, tag `v1.0`) is not signed off: it
