@@ -342,7 +342,7 @@ without the OCV derate; hold-side delays are not simulated. The bad inputs
 Release bars
 ------------
 
-``signoff run signoff/sca.toml -D flow=<release build> -j 8 --release --out
+Run ``signoff-5``: ``signoff run signoff/sca.toml -D flow=<release build> -j 8 --release --out
 build/signoff_rel11``, from the working checkout at 6b7431e on the release
 build, beside the run's own checks (31 minutes):
 

@@ -391,3 +391,12 @@ Runs
      - DRC and LVS pass
      - 95,143 cells, SLVT 14.04%; every check passes
      - release-1.1
+   * - signoff-5 (release-1.1)
+     - signoff run --release on the release build, from the working checkout; SIGNOFF PASS
+     - +12.6
+     - 0.0
+     - +0.7 at FF
+     - 0
+     - DRC and LVS pass
+     - lock and record pass; same figures as release-1.1
+     - release-1.1
