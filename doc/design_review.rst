@@ -1,15 +1,17 @@
 SRS covariance assembler design review
 ======================================
 
-The plan was reviewed against the requirements before any design work. Each
-finding came with a case worked through the plan that shows the fault, and the
-plan was changed before the RTL was written. Cases are given at K = 3, the
-value of ``TRACKED_BEAMS`` as built, except where the fault only exists at the
-planned K = 4. Bench runs are named by their ``+test=`` argument, with the
-case they play where it is not their own.
+These are the findings on the architecture, each with the change it made to
+the specification and the test or run that checks it. Each finding comes with
+a case worked through the specification that shows the fault. Row R7 also
+records a fault of the readout RTL that a bench run found later (commit
+2da2703). Cases are given at K = 3, the value of ``TRACKED_BEAMS`` as built,
+except where the fault only exists at the planned K = 4. Bench runs are named
+by their ``+test=`` argument, with the case they play where it is not their
+own.
 
-Findings on the plan
---------------------
+Findings on the specification
+-----------------------------
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +53,9 @@ Findings on the plan
      - high
      - A merge reads in frame F, computes from registers in F+1 and writes in
        F+2. A new merge can still start in every frame.
-     - ``make loops`` (bank loops at SS with OCV), placement record (merge
-       paths at SS), ``merge_sets``
+     - ``make loops`` (bank loops at SS with OCV), full sign-off run (setup
+       at SS, which times the merge compute path with every other register
+       path), ``merge_sets``
    * - R4
      - ``s_ahb_hresetn`` is released and the master starts a write in the
        next cycle. A two-flop release still holds the slave in reset at the
@@ -78,13 +81,15 @@ Findings on the plan
        uncertainty at FF, while an LVT scan flop gives 27 to 42 ps of
        clock-to-output. The 546 macro inputs of seven macros miss by 21 to
        36 ps, which would take about 1,100 to 2,700 delay cells at the pin
-       faces, some on the accumulator loop.
+       faces, some on the accumulator loop. These figures are hand
+       estimates made before any layout, with the clock-to-output taken
+       from the Liberty tables at FF.
      - medium
      - Each macro's clock pins are clocked about 40 ps ahead of the bank's
        flops. A pin that still needs repair gets its own copy of R1, so no
        delay cell lands on the loop.
-     - ``make design-report`` (macro clock lead at SS and FF), full sign-off
-       run (hold at FF)
+     - full sign-off run (hold at FF). ``make design-report`` reports the
+       macro clock lead at SS and FF.
    * - R7
      - With one-vector hops on 32 interleaved ports a merge waits in every
        frame and takes both free read slots, so ``cov_req_ready`` never
@@ -92,14 +97,15 @@ Findings on the plan
      - medium
      - A readout counts every frame that it loses, up to 64, and from then on
        takes the next frame in which its port is free, sampled in phase 3.
-       This replaced the alternating grants of the plan (case A below). The
-       merge queue holds 32 entries, one per port. An earlier version counted
-       only frames in which the readout asked and sampled its port too late,
-       and starved readouts once the merges lagged 20 frames.
+       This replaced the alternating grants of the first specification (case
+       A below). The merge queue holds 32 entries, one per port. An earlier
+       version of the readout RTL counted only frames in which the readout
+       asked and sampled its port too late, and starved readouts once the
+       merges lagged 20 frames.
      - ``hopend_burst`` second section: 2,560 vectors of one-vector hops on
        all ports with a request always waiting, every first result beat
        within 416 cycles of acceptance. The earlier version fails it
-       (readout 24 over the limit at cycle 6184).
+       (readout-starvation record, readout RTL before 2da2703).
    * - R8
      - 813.8 - 25 - 239.8 - 25 - 10 leaves 514 ps, and the 5% data derate
        leaves about 490 ps of library delay for the loop, not 510. The port
@@ -109,16 +115,17 @@ Findings on the plan
      - The specification derives all budgets with these terms. The early
        macro clock brings the loop back to about 528 ps.
      - ``make loops`` (each bank's loop at SS with OCV and its SLVT cells),
-       placement record (merge paths)
+       placement record (bank loops and port groups at placement)
    * - R9
      - I² + Q² of an 8-bit beam reaches 32,768, so two full-scale vectors
        saturate a power word. With four saturated beams the tie-break keeps
        beams 2, 5 and 9 and drops beam 21 whatever its real strength, and the
        seeds come from the saturated value.
      - medium
-     - None in the architecture, because the formats are the requirement's.
-       The specification places the binary point of the power beam with this
-       in mind and states the level at which ranking is lost.
+     - None in the architecture, because the specification's requirements
+       set the formats. The specification places the binary point of the
+       power beam with this in mind and states the level at which ranking is
+       lost.
      - ``saturation``
    * - R10
      - A selector built from the hop-end text would see only the power words
@@ -133,17 +140,17 @@ Findings on the plan
        the sizing rule picks K = 3, with seven macros, three readout beats and
        15 bits of beam indices.
      - low
-     - None to the rule, because the requirements let the architects choose
-       K from three to five within ten macros. The choice uses placed counts,
-       and the RTL, port widths, bank map and floorplan script follow K.
-       K = 3 was chosen by this rule.
+     - None to the rule, because the specification's requirements let the
+       architects choose K from three to five within ten macros. The choice
+       uses placed counts, and the RTL, port widths, bank map and floorplan
+       script follow K. K = 3 was chosen by this rule.
      - run record of the first placement
 
-Findings from reading the plan
-------------------------------
+Later findings
+--------------
 
-Two more faults were found in the plan after the review. Both changed the
-architecture and are fixed in the specification.
+Two more faults were found in the specification after the findings above.
+Both changed the architecture and are fixed in the specification.
 
 .. list-table::
    :header-rows: 1

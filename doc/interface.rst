@@ -754,7 +754,7 @@ Special cases
   after its beat 3.
 * One-vector hops on all 32 ports with a readout request always waiting.
   Merges take every frame. Each readout that ages out delays the merge queue
-  by one frame for good. Once the lag passes 20 frames the next vector of a
+  by one frame permanently. Once the lag passes 20 frames the next vector of a
   port can arrive before its merge has written, and the input slows to about
   64 vectors in 65 frames. Every readout is still served within the bound of
   rule 5.

@@ -10,8 +10,8 @@ carrier. A 265-wire downlink antenna bus passes through the block with exactly
 two cycles of latency.
 
 The ports, the registers, the latencies and the outcome wherever two requests
-meet are specified in the SRS covariance assembler interface. The requirements
-are those of the Omura-SCA statement of work.
+meet are specified in the SRS covariance assembler interface. Limits that
+this document calls the specification's requirements come from the customer.
 
 Parameters
 ----------
@@ -536,8 +536,9 @@ Sizing
 ------
 
 ``TRACKED_BEAMS`` K sets E = K(K+1)/2 entries per port and NB = ceil(E/2)
-covariance banks, beside the four power banks. The requirements plan K = 4
-and let the architects choose K from three to five within ten macros.
+covariance banks, beside the four power banks. The specification's
+requirements plan K = 4 and let the architects choose K from three to five
+within ten macros.
 
 .. list-table::
    :header-rows: 1
@@ -601,28 +602,39 @@ the registers and the bus take the east side.
 Die size
 ~~~~~~~~
 
-We size the die from a placed design, because the synthesized area is 20 to
-40% below the placed one until scan, repair and the clock tree are in. The
+We size the die from a placed design, because scan, repair and the clock
+tree add cells after synthesis. Before the first placement we estimated that
+the synthesized area would be 20 to 40% below the area with scan, repair and
+the clock tree in. That range is an estimate, and no run measured it. The
 rule is:
 
 - core area = (placed standard-cell area + macro area) / 0.53
 - die height = 1.4 x die width
-- a core margin of 1 um on each side, which keeps the rows clear of the pins
+- a core margin of 1.08 um (four rows) on each side, which keeps the rows
+  clear of the pins
 
 With about 50,000 placed cells of roughly 0.14 um² (7,000 um²) and seven
 macros of 8.36 x 28 um (1,639 um²), the core is 16,299 um². The die is then
-109.6 x 153.5 um, with a core of 107.6 x 151.5 um. At RTL freeze the same
-rule, applied to the synthesized netlist with the placed-area factor of 1.07,
-gave a die of 138.672 x 194.130 um, and placement-3 reached 53.2% there. This
-outline is now fixed, and the floorplan check fails any other.
+109.8 x 153.7 um, with a core of 107.6 x 151.5 um.
+
+At RTL freeze the same rule was applied to the synthesized netlist of the
+frozen RTL (11,355 um² of cells, ``runs/layout-3.rst``), scaled by a
+placed-area factor of 1.07 and 1% for taps. The factor is the growth in cell
+area from synthesis to placement, before the tree, of an early placed run
+that has no record of its own, and it was the flow setting
+``PLACED_AREA_FACTOR`` until the outline was fixed. The rule gave a die of
+138.672 x 194.130 um, and ``placement-3`` reached 53.2% there. This outline
+is now fixed, and the floorplan check fails any other.
 
 Macro columns
 ~~~~~~~~~~~~~
 
 No column holds more than four macros, so the tallest is 112 um and leaves
-39.5 um of the core height at the nominal size. The macros of a column abut,
-so there is no gap to block. Each column is centred on the middle of the core
-height, with its banks in ascending order from the north (bank 0 at the top).
+39.5 um of the core height at the nominal size. Each macro of a column is
+lowered from its row position until its pins sit on the M4 tracks, which
+leaves gaps of under 48 nm between the macros. No cell fits there, so there
+is no gap to block. Each column is centred on the middle of the core height,
+with its banks in ascending order from the north (bank 0 at the top).
 
 .. list-table::
    :header-rows: 1
@@ -645,57 +657,78 @@ height, with its banks in ascending order from the north (bank 0 at the top).
      - west, into the channel
 
 The power column and column A stand back to back. Every macro side that faces
-cells has a 1 um halo. The macro pins are on M4 at the macro edge, 0.096 um
-apart, and reach the update logic straight across the halo.
+cells has a 2 um halo, and rows stop 1.08 um above and below a column. Row
+segments shorter than 14 um are removed, because such a row cannot hold a tap
+within the kit's distance. The macro pins are on M4 at the macro edge,
+0.096 um apart, and reach the update logic straight across the halo.
 
 Regions
 ~~~~~~~
 
-Across the core the three columns take 25.08 um and their four halos 4 um,
-which leaves 78.5 um for logic. The east region needs at least 14 um, because
-no row segment may be shorter and because the bus pins need 14.5 um of the
-north and south edges above it. The other 64.5 um are split between the west
-region and the channel in the ratio of their estimated logic, 38 to 26.
+The floorplan script places the columns by shares of the core width:
+
+- the west region, from the core edge to the power column with its halo,
+  takes 38% of the core width
+- the channel, from column A to column B with both halos, takes 26%
+- the east region, from column B to the core edge with its halo, takes the
+  rest, and must be at least 16 um wide (14 um of rows beside the 2 um halo)
+
+The 38 to 26 split follows the estimated logic of the west region and the
+channel. If the east region falls short of 16 um, the shortfall is taken from
+the west region and the channel alike. Each column edge is rounded to the
+0.054 um site.
+
+At the frozen die the core is 136.512 um wide (138.672 um less two margins
+of 1.08 um). The three columns take 25.08 um and their four halos 8 um, which
+leaves 103.4 um of rows. The east region gets 136.512 x 0.36 - 25.08 =
+24.06 um, or 24.04 um once the column edges are rounded to the site, so no
+shortfall is taken. In die coordinates, with each region's rows outside the
+halos:
 
 .. list-table::
    :header-rows: 1
    :widths: 22 20 58
 
    * - region
-     - x in the core (um)
+     - x in the die (um)
      - contents
    * - west
-     - 0 to 38.3
+     - 1.08 to 50.97
      - input slice at the pins, row and column DFT, squarers, beam buffer,
        power update logic, selector and beam-set table
    * - power column, column A
-     - 39.3 to 56.0
+     - 52.974 to 69.694
      - four power banks and covariance banks 0 and 1
    * - channel
-     - 57.0 to 83.3
+     - 71.69 to 103.19
      - product unit and merge in the middle, covariance update logic
        against the pins of both covariance columns
    * - column B
-     - 84.3 to 92.6
+     - 105.192 to 113.552
      - covariance bank 2
    * - east
-     - 93.6 to 107.6
+     - 115.55 to 137.59
      - readout, registers and synchronizers, bus pipeline
 
-The x positions are those of the nominal die. At the final die the west
-region starts the power column at 38% of the core width and the channel takes
-26% of it, which leaves 24.0 um to the east region (power column at x =
-52.974 um, column B at 105.192 um). The bus has no logical tie to the block,
-so it crosses the east region, where there is least logic. Stage 1 is placed
-under the north pins and stage 2 over the south pins, each register in line
-with its own pin, about 170 um apart.
+These x positions are worked out from the script's shares and the macro
+width, and the columns of ``route-6`` stood at the same places (power column
+at x = 52.974 um, column B at 105.192 um). At the nominal die under Die
+size, with a core 107.6 um wide, the east region would get only 13.7 um, and
+the script would take about 1.2 um each from the west region and the channel
+to bring it to 16 um.
+
+The bus has no logical tie to the block, so it crosses the east region, where
+there is least logic. Stage 1 is placed under the north pins and stage 2 over
+the south pins, each register in line with its own pin, about 170 um apart.
 
 Pins
 ~~~~
 
-Pins on the west and east edges use M4 and M6, and pins on the north and
-south edges use M5 and M7. With pins two tracks apart on both layers of a
-pair, an edge takes 1/0.096 + 1/0.128 = 18.2 pins per um.
+Pins on the west and east edges use M4, and pins on the north and south
+edges use M5. No signal pin uses M6 or M7. The floorplan script spreads each
+group of ports evenly over its stretch of edge and puts every pin on a track
+of its layer. Both layers have a 0.048 um pitch, so an edge holds at most
+1 / 0.048 = 20.8 pins per um.
 
 .. list-table::
    :header-rows: 1
@@ -704,30 +737,37 @@ pair, an edge takes 1/0.096 + 1/0.128 = 18.2 pins per um.
    * - edge
      - ports
      - pins
-     - length (um)
+     - stretch of edge (um)
    * - west
-     - ``s_axis_srs_*``, ``clk``, ``rst_n``
+     - ``s_axis_srs_*`` in two halves, ``clk`` and ``rst_n`` between them
      - 268
-     - 14.7
+     - y = 2.0 to 192.1, ``clk`` and ``rst_n`` within 1 um of the middle
    * - east
-     - ``cov_*``, ``s_ahb_*``, ``hclk``
+     - ``s_ahb_*`` below the middle, ``hclk`` at the middle, ``cov_*`` above
      - 241
-     - 13.2
+     - y = 2.0 to 192.1
    * - north
      - ``dl_in_*``, over the east region
      - 265
-     - 14.5
+     - x = 114.552 to 137.672
    * - south
      - ``dl_out_*`` over the east region, ``scan_*`` and ``test_mode`` at the
        west end
      - 265 and 18
-     - 14.5 and 1.0
+     - x = 114.552 to 137.672, and x = 2.0 to 12.0
 
-The bus pins have the same x order on the north and south edges, so the 265
-wires run straight down on M5 and M7. Above the east region the edge offers
-16 um (the region, the halo of column B and the core margin). The SRS pins
-are centred on the west edge in front of the input slice, and the covariance
-and AHB-Lite pins on the east edge in front of the readout and registers.
+The middle of the west and east edges is y = 97.065 um, half way up the core.
+The SRS pins take the west edge, where the input slice sits, and the
+covariance and AHB-Lite pins take the east edge, beside the readout and the
+registers.
+
+The bus pins start 1 um east of column B (113.552 + 1 um) and end 1 um short
+of the die's east edge (138.672 - 1 um). That is 23.1 um for 265 pins,
+0.087 um apart on average, or about 1.8 tracks. On ``release-1.1`` the pin
+centres lie at x = 114.6 to 137.6 um (``doc/integration.rst``). At one pin
+per track the bus would need 265 x 0.048 = 12.7 um, so the east region has
+room to spare. Every bus bit has its north and south pins at the same x, so
+each of the 265 wires can run straight down through the block.
 
 Power grid
 ----------
@@ -741,8 +781,9 @@ Power grid
 
 Signals use M1 to M7 only. The straps start from the kit's 5.4 um pitch on M5
 and M6, and the grid script sets their widths and pitches to meet the drop
-budget below. Over the east region the bus runs on M5 and M7 between the
-straps and needs 265 of the about 580 tracks there.
+budget below. The bus needs 265 vertical tracks over the east region. At the
+frozen die that region offers about 500 M5 tracks and 375 M7 tracks (24.04 um
+at pitches of 0.048 and 0.064 um), less the straps.
 
 Static IR drop is at most 3% per rail, seen from the M9 pins at the typical
 corner, which is 21 mV at 0.7 V. The power is that of the workload run, with
@@ -763,15 +804,18 @@ tree while it is built. They are then tied to a point of the tree about 40 ps
 ahead of the mean arrival at their bank's flops. The reason is hold at the
 macro inputs at FF. The macro needs 50 ps of hold plus 10% for its typical
 view and 8 ps of uncertainty, 63 ps in all. The registers that drive its pins
-give only 27 to 42 ps of clock-to-output at FF after the early derate. With
-the macro clock 40 ps early, data changes 67 to 82 ps after the macro's edge,
-4 to 19 ps more than needed, and no delay cell is needed on the R1 net. The
-early clock also gives the read path of the loop 40 ps (see Timing budgets),
-and costs the write and address pins 40 ps, which they have to spare.
+give only 27 to 42 ps of clock-to-output at FF after the early derate. That
+range is a hand estimate from the Liberty tables at FF, made before any
+layout. With the macro clock 40 ps early, data changes 67 to 82 ps after the
+macro's edge, 4 to 19 ps more than needed, and no delay cell is needed on the
+R1 net. The early clock also gives the read path of the loop 40 ps (see
+Timing budgets), and costs the write and address pins 40 ps, which they have
+to spare.
 Sign-off leaves macros out of the mean arrival, so the offset moves no port
 budget.
 
-Note that the fastest drivers keep only 4 ps, before OCV on the clock at FF.
+Note that the fastest drivers keep only 4 ps (67 less 63 ps, from the same
+estimate), before OCV on the clock at FF.
 A macro input that still misses hold gets a copy of R1 for itself, and the
 delay cells go on that copy instead of the loop.
 
@@ -874,8 +918,8 @@ Verification
 
 The Python reference model is bit-exact to the RTL and comes before it. The
 self-checking testbench is written from this specification and the interface,
-independently of the RTL. It reads case files from the model's generator,
-compares each result with the model and checks the rules of the interface.
+not from the RTL. It reads case files from the model's generator, compares
+each result with the model and checks the rules of the interface.
 A run is selected by ``+test=NAME``, a few take a case file or load settings
 as further arguments, and the twelve runs together must take less than 40 s.
 

@@ -1,19 +1,20 @@
 Timing closure of the routed layout
 ===================================
 
-``route-6`` ended in SIGNOFF OPEN with setup at SS, hold at TT and FF,
-bus-input slew, one clock buffer's fanout and IR drop open (``signoff-2``).
-This record covers the measurements taken on ``route-6``, the causes found
-in them, the fixes put into the flow, and the runs that followed. Every
-figure names the run that made it.
+On ``route-7``, the layout built with the fixes below, setup at SS went from
+-55.1 to -30.9 ps, and hold at TT, bus-input slew, the clock fanout and IR
+drop were met (``signoff-3`` and ``signoff-3b``). ``route-6`` had ended in
+SIGNOFF OPEN with setup at SS, hold at TT and FF, bus-input slew, one clock
+buffer's fanout and IR drop open (``signoff-2``). Every figure names the run
+that made it.
 
 Estimate against extraction
 ---------------------------
 
 Global route estimated setup at -8.0 ps and extraction found -55.1 ps, so the
-estimate was light. ``flow/report_estimate.tcl`` times the routed netlist of
-``route-6`` twice, once on the global-route estimate kept in the database and
-once on its extracted parasitics, and compares the slack of the endpoints
+estimate was optimistic. ``flow/report_estimate.tcl`` times the routed netlist
+of ``route-6`` twice, once on the global-route estimate kept in the database
+and once on its extracted parasitics, and compares the slack of the endpoints
 that are worst on the extraction (run ``estimate-6``).
 
 .. list-table::
@@ -55,8 +56,8 @@ On the same netlist the estimate reads -26.8 ps at SS and the extraction
 the worst 50 are the paths it misses by most, about 28 ps. They start at x1
 scan flops that drive long nets (``u_srs_in/beat_data[116]``, 25.6 fF at
 331 ps of slew, into nine loads of the row DFT), where the routed wire is
-longer and slower than the estimate's tree. Hold is about 1 ps light on
-average and 7 ps at worst.
+longer and slower than the estimate's tree. The hold estimate is about 1 ps
+optimistic on average and 7 ps at worst.
 
 The flow's own extraction after the route had read 8 ps better than
 sign-off, because the technology LEF gives the cuts no resistance. The
@@ -124,13 +125,13 @@ By pin, 56% of the buffers sit on scan inputs, 39% on D pins and 4% on macro
 inputs. The mean skew on these paths is 37.7 ps, of which only 5.1 ps is
 nominal imbalance and 32.6 ps the spread between early and late arrival over
 an insertion of about 240 ps at FF, less 8.6 ps of CRPR. Balancing the tree
-to zero nominal skew would remove about 13% of the buffers; 69% go only if
-launch and capture shared more of their clock path. The cause lies in the
-tree's shape: the tree builder puts the 128 clock gates on one tree
+to zero nominal skew would remove about 13% of the buffers. Another 69% go
+only if launch and capture shared more of their clock path. The cause lies in
+the tree's shape. The tree builder puts the 128 clock gates on one tree
 (``clk``, "for macros") and the 3,793 ungated flops on another
 (``clk_regs``), which part at the clock port, so a path from an ungated flop
 to a gated one gets no CRPR at all. The macros' clock lead does not add hold
-buffers; the 281 on macro inputs come from the register file's 55 ps hold
+buffers. The 281 on macro inputs come from the register file's 55 ps hold
 time.
 
 A tree with a common trunk for gated and ungated sinks, and scan chains
@@ -158,18 +159,18 @@ those of the nets to route.
    [INFO RSZ-0032] Inserted 187 hold buffers.
    eco: 18 Vt swaps, 1 cells resized or moved, 269 cells added, 521 nets to route
 
-Repair met the extracted timing on paper: slew repair alone took setup from
--55.1 to -33.8 ps, and 19 Vt swaps with one upsizing took it to +3.8 ps.
-Track assignment then worked on 2,024 vertical and 1,553 horizontal wires
-only, so the router no longer routed the whole design again. Its passes still
-sweep the whole die, though: the first took 28 minutes on 8 threads (34 GB)
-and left 3,168 violations where new cells stood among the old wires, the
-second 2,481 and then 909. In the third pass the router stopped on
-``u_pwr_bank[1].u_bank/r1_data[1]/SI`` (DRT-1231, a pin without access
-point), on a net that it had found routed and therefore had given no pin
-access. The ECO stage now routes again the nets of every cell beside a
-changed cell (within 1 um in its row and the rows next to it: 3,570 cells
-and 6,522 nets on ``route-6``). That version ran on ``route-7`` only
+On the ECO's own timing, before routing, repair met setup and hold. Slew
+repair alone took setup from -55.1 to -33.8 ps, and 19 Vt swaps with one
+upsizing took it to +3.8 ps. Track assignment then worked on 2,024 vertical
+and 1,553 horizontal wires only, so the router no longer routed the whole
+design again. Its passes still sweep the whole die, though: the first took 28
+minutes on 8 threads (34 GB) and left 3,168 violations where new cells stood
+among the old wires, the second 2,481 and then 909. In the third pass the
+router stopped on ``u_pwr_bank[1].u_bank/r1_data[1]/SI`` (DRT-1231, a pin
+without access point), on a net that it had found routed and therefore had
+given no pin access. The ECO stage now routes again the nets of every cell
+beside a changed cell (within 1 um in its row and the rows next to it: 3,570
+cells and 6,522 nets on ``route-6``). That version ran on ``route-7`` only
 (``eco-7`` below).
 
 Changes ahead of route-7
@@ -177,8 +178,8 @@ Changes ahead of route-7
 
 Each change below comes from a cause named above or in ``signoff-2``:
 
-- The outline is fixed at 138.672 x 194.130 um in the floorplan script, as the
-  locked limits now hold it.
+- The outline is fixed at 138.672 x 194.130 um in the floorplan script, as
+  ``signoff/sca.limits.toml`` holds it.
 - Bus registers are placed by script (``flow/bus_place.tcl``): stage 1 under
   the north pins and stage 2 over the south pins, each in line with its own
   pin and neighbouring bits on successive rows. The scan stage orders its
@@ -186,7 +187,7 @@ Each change below comes from a cause named above or in ``signoff-2``:
 - The tree builds clusters of at most 20 sinks, and the tree stage fails on
   any clock net over the SDC's fanout limit of 24. On the tree of ``route-6``
   this check finds the net of ``clkbuf_4_5_0_u_merge/output_clk`` with 25
-  loads; the H-tree had left the merge's output clock unclustered.
+  loads, because the H-tree had left the merge's output clock unclustered.
 - The tree stage, global route and the ECO load SS, TT and FF, so that hold
   at TT is repaired too. After each repair, cells that repair left alone are
   locked while the new and resized cells are legalized, and hold is repaired
@@ -227,8 +228,11 @@ platform bars with the other xp cells, for hold repair.
 Repeatability
 -------------
 
-The same RTL and settings had placed 84,328 cells on one machine and 84,446
-on another, and 84,084 against 83,995 across two checkouts. Run
+The same RTL and settings had placed 84,328 cells in ``placement-4`` and
+84,446 in ``placement-3`` on another machine. Across two checkouts of one
+commit, ``placement-2`` placed 83,995 cells and a placement in a clean clone
+placed 84,084 (``runs/placement.rst``). That clone run has no name or row of
+its own in ``runs/runs.rst``. Run
 ``repeat-1`` built synthesis and placement in two clones of the repository at
 different paths, and in the same clone more than once.
 
@@ -264,7 +268,7 @@ starts from it. Without those buffers (``SYNTH_INSBUF = 0``) the aliases stay
 assign statements, which OpenROAD merges on reading, and the databases come
 out equal. The setting goes into the flow after ``route-7``, which was built
 before it, so ``route-7`` itself is not rebuilt exactly by the committed
-flow; the release run rebuilds the layout with it.
+flow. The release run rebuilds the layout with it.
 
 route-7
 -------
@@ -311,16 +315,16 @@ BUILD=build/r7 NUM_CORES=8`` from synthesis and ``make route ROUTE_CORES=14``.
      - 10
 
 The global-route estimate read +10.8 ps and the extraction -30.9 ps, so the
-estimate was 42 ps light on the worst path this time, more than the 28 ps
-measured on ``route-6``. The worst path runs from the SRS input registers
-into the row DFT's twiddle pairs (``u_dft_row/gen_twiddle[2].pair_q[11]``),
-the same kind of long x1-driven net as on ``route-6``.
+estimate was 42 ps optimistic on the worst path this time, more than the 28 ps
+measured on ``route-6``. The worst path runs from the SRS input registers into
+the row DFT's twiddle pairs (``u_dft_row/gen_twiddle[2].pair_q[11]``), the
+same kind of long x1-driven net as on ``route-6``.
 
 ECO on route-7
 --------------
 
 ``eco-7`` (``make eco BUILD=build/r7 ROUTE_CORES=14``) read the extraction of
-``route-7`` and repaired it on paper:
+``route-7`` and repaired it on the ECO's own timing, before routing:
 
 .. code-block:: text
 
@@ -352,9 +356,10 @@ detailed route (80 to 95 minutes here).
 Sign-off of route-7
 -------------------
 
-With the ECO failed, ``signoff-3`` judged ``route-7`` as routed: its
-``7_eco.odb`` is a copy of ``7_route.odb`` made by hand, and ``make gds``
-then built the final database, fill, extraction and GDS from it. This is the
+With the ECO failed, ``signoff-3`` judged ``route-7`` as routed. Its
+``7_eco.odb`` is a copy of ``7_route.odb`` made outside the flow, and ``make
+gds`` then built the final database, filler cells, extraction and GDS from
+it. This is the
 one step of the run that the committed flow does not repeat.
 
 ``signoff-3`` (``signoff run signoff/sca.toml -D flow=build/r7 -j 12
@@ -412,14 +417,14 @@ the checks that changed from ``signoff-2``:
    * - clock slew at TT
      - met
      - 65.2 ps on one pin against 60 ps
-     - not found yet; the tree's clusters changed
+     - not found yet, but the tree's clusters changed
    * - hold buffers (final)
      - 6,348
      - 4,506 (HB4xp67)
      - the kit's delay cells allowed
 
 The pending rows of the closed classes are removed and a row is added for
-the clock pin; ``signoff-3b`` ran the four affected checks again on the
+the clock pin. ``signoff-3b`` ran the four affected checks again on the
 updated rows (``--only slack,electrical,ir,clocks``, 26 minutes):
 
 .. code-block:: text
@@ -430,7 +435,7 @@ updated rows (``--only slack,electrical,ir,clocks``, 26 minutes):
    OPEN  clocks       14 of 16 items passed, 1531 s
 
 Every miss is now under its row, so the block stands at SIGNOFF OPEN, not
-signed off. Own checks on the final
+signed off. The project's checks on the final
 database of ``route-7``: ``make loops`` (every bank positive, macro to R1
 +123.1 ps and more, ``runs/loops-route-7.rst``), ``make design-report`` (SLVT
 14.78% of cells, port registers -23.2 to +31.2 ps at SS, macro lead 37.4 to
@@ -444,8 +449,8 @@ What is left
 
 - The ECO stage's detailed route: see above. Until it routes to the end,
   setup at SS (-30.9 ps), one FF hold endpoint and 10 slew pins stay open.
-- The estimate is still 42 ps light on the worst path; the margin of 30 ps
-  measured on ``route-6`` did not cover ``route-7``.
+- The estimate is still 42 ps optimistic on the worst path. The margin of
+  30 ps measured on ``route-6`` did not cover ``route-7``.
 - The macro clock lead reaches 54.9 ps at SS (power bank 2) against its
   40 ps aim.
 - ``route-7`` was built before the synthesis setting that makes the flow
@@ -458,10 +463,10 @@ Bus latency with SS delays
 Icarus with the SDF that OpenSTA writes at SS from the extracted SPEF, late
 delays without the OCV derate. Icarus looks up every SDF entry in the flat
 netlist at 10 to 20 ms each, so a whole-chip annotation did not finish in two
-hours; the delays go on the bus cone only (the 530 bus registers, their
-wires and buffers and the clock tree from the port), which is closed under
-fan-in, and every other cell switches without delay. Hold-side delays and
-OCV are not simulated, and the register file's model has no delays.
+hours. The delays therefore go on the bus cone only (the 530 bus registers,
+their wires and buffers and the clock tree from the port), which is closed
+under fan-in, and every other cell switches without delay. Hold-side delays
+and OCV are not simulated, and the register file's model has no delays.
 
 On ``route-7`` (run ``bus-sdf-7``) 2,407 of 90,982 cells and 3,202 of 229,980
 wires carried delays, and the bench clocks its front end at the mean clock
@@ -483,29 +488,29 @@ ECO stage rework on route-7 (eco-7b, eco-7c)
 Three findings from ``eco-7`` shaped the ECO stage that ``make eco`` now runs
 (``flow/eco_swap.tcl``, ``flow/eco.tcl``, ``flow/eco_route.sh``):
 
-- Four of the ten slew misses sit on x1 flops and gates that drive long
-  nets, and the setup misses run through them. The kit's Vt flavours share
-  one layout, so an LVT cell swapped to its SLVT twin keeps every pin and
+- Four of the ten slew misses sit on x1 flops and gates that drive long nets,
+  and the setup misses run through them. The kit's Vt flavours share one
+  layout, so an LVT cell swapped to its SLVT equivalent keeps every pin and
   wire, and the extracted parasitics stay exact.
 - A swap made in the repair session leaves the resizer to estimate the
   swapped cells' nets again from the global route: ``repair_design`` then
   stopped with RSZ-0074 on ``u_merge/kept_word[95]``. The swaps therefore run
-  in a session of their own, which writes ``7_eco_swap.odb``; the repair
+  in a session of their own, which writes ``7_eco_swap.odb``. The repair
   session reads it with the same parasitics.
 - The detailed router routes every net that has a guide. With the guides of
   the untouched nets cleared (``eco-7``), those nets had no pin access, and
-  the router stopped on one of them (DRT-1231). With every guide kept
-  (first try of ``eco-7b``), track assignment took 441,555 vertical wires,
-  a full route, so the trial was stopped. A pass of the router sweeps the
-  whole block either way (18 to 21 minutes at 14 threads in ``eco-7``), so
-  where an ECO changes a cell's footprint or place, the stage routes every
-  net again from its guide, as the route stage does; where it changes only
-  Vt flavours, it routes nothing.
+  the router stopped on one of them (DRT-1231). With every guide kept (first
+  try of ``eco-7b``), track assignment took 441,555 vertical wires, a full
+  route, so the trial was stopped. A pass of the router sweeps the whole block
+  either way (18 to 21 minutes at 14 threads in ``eco-7``). Where an ECO
+  changes a cell's footprint or place, the stage therefore routes every net
+  again from its guide, as the route stage does. Where it changes only Vt
+  flavours, it routes nothing.
 
 ``eco-7b`` and ``eco-7c`` ran the swap and repair sessions on ``route-7``'s
-routed database and extraction (scratch folder, 4 threads; no detailed
-route, since the release run's route needed the machine's memory). The swap
-session (``reports/7_eco.txt``):
+routed database and extraction, in a scratch folder on 4 threads. They ran no
+detailed route, because the release run's route needed the machine's memory.
+The swap session (``reports/7_eco.txt``):
 
 .. code-block:: text
 
@@ -523,18 +528,18 @@ session (``reports/7_eco.txt``):
 
 Four Vt swaps on slew drivers took setup at SS from -30.9 to -0.3 ps and
 cleared every slew miss. For hold, the clock buffer ahead of a missing
-endpoint is tried in SLVT, so that the capturing clock comes earlier; its own
-flops then launch earlier too, so a swap stands only where the shortfall to
-the hold margin falls, the worst hold slack gets no worse and setup stays
-above its margin. The first version of that test asked for setup above the
-margin outright, and with setup still at -0.3 ps it kept none of six; the
-second kept one (hold -4.5 to +0.1 ps), the third, counting the shortfall
-over all endpoints under the margin, kept five. The clock-pin figure is read
-from the timer's slews with three corners loaded, which give the slow
+endpoint is tried in SLVT, so that the capturing clock comes earlier. The
+flops on that buffer then launch earlier too, so a swap stands only where the
+shortfall to the hold margin falls, the worst hold slack gets no worse and
+setup stays above its margin. The first version of that test asked for setup
+above the margin outright, and with setup still at -0.3 ps it kept none of
+six. The second kept one (hold -4.5 to +0.1 ps), and the third, counting the
+shortfall over all endpoints under the margin, kept five. The clock-pin figure
+is read from the timer's slews with three corners loaded, which give the slow
 corner's (68.7 ps against sign-off's 65.2 ps at TT on ``route-7``), so the
-test is stricter than sign-off's. Asking the timer for a clock-path slew
-limit (``set_max_transition -clock_path``) listed no register clock pin,
-and was not used.
+test is stricter than sign-off's. Asking the timer for a clock-path slew limit
+(``set_max_transition -clock_path``) listed no register clock pin, and was not
+used.
 
 A last part of the swap session holds the port registers to the
 specification's 40 ps from the mean clock arrival: the clock buffer of a
@@ -549,7 +554,7 @@ the window narrowed to 25 ps to see it act (``eco-7d``):
    eco: port registers of clk within 31.8 ps of the mean at SS (derated) before the swaps, 24.3 ps after; 1 clock drivers tried, 1 kept (window 25 ps)
 
 The flow's window is 37 ps (``ECO_PORT_MARGIN`` = 3), read with the 5%
-derate, so about 35 ps underated.
+derate, so about 35 ps without the derate.
 
 The repair session then (``eco-7c``):
 
@@ -574,7 +579,7 @@ ECO on the release build
 The release run (``runs/release-1.0.rst``) carried the ECO stage through its
 second route. Before its ECO the build read -3.6 ps of setup at SS, +1.1 ps
 of hold at FF, 2 slew misses and port registers up to 58.2 ps from the mean
-(SS, derated); after it sign-off read +10.3 ps and +3.3 ps, no slew miss,
+(SS, derated). After it sign-off read +10.3 ps and +3.3 ps, no slew miss,
 and port registers at 45.4 ps (189 of 1,288 over 40.69 ps). The swap
 session had read 35.5 ps on the first route. A single-corner SS session
 (SDC derates on) read ``u_bus_pipe/stage2_q[130]`` at +48.3 ps from the mean
@@ -583,7 +588,7 @@ one, so the second route did not move it: the swap session never saw the
 register. Its list of port registers comes from timed paths from the inputs
 and to the outputs, as the tree stage's does (881 registers there), while
 ``make design-report`` finds 1,313 by the ports' nets and sign-off counts
-1,288; the bus pipeline's second stage (271 registers at the south edge,
+1,288. The bus pipeline's second stage (271 registers at the south edge,
 mean +39.8 ps, worst +45.4 ps in the design report) is among those missed.
-The flow's own final report on the rerouted database read +10.3 ps of setup
+The flow's final report on the rerouted database read +10.3 ps of setup
 at SS and +3.3 ps of hold at FF, as sign-off did.

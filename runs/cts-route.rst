@@ -2,10 +2,10 @@ Clock tree and global route
 ===========================
 
 Runs ``cts-1`` and ``route-1`` take placement databases of the K = 3 design
-through ``flow/cts.tcl`` and ``flow/route.tcl`` by hand, in a scratch folder,
-with 4 threads for the tree and 8 for routing. ``cts-1`` was repeated on the
-database of ``placement-2``; ``route-1`` ran on the placement of 89,193 cells
-that came before it. Neither was run through ``make``.
+through ``flow/cts.tcl`` and ``flow/route.tcl`` outside make, in a scratch
+folder, with 4 threads for the tree and 8 for routing. ``cts-1`` was repeated
+on the database of ``placement-2``. ``route-1`` ran on the placement of 89,193
+cells that came before it.
 
 The tree is built with the macro clock pins taken off it. Each macro then gets
 its own BUFx4 from the tree net that puts it about 40 ps ahead of its bank's
@@ -52,14 +52,13 @@ and hold -9.9 ps at global route, and -18.5 ps (TNS -86.2 ps) and -1.3 ps
 after repair there, within the 5% floor, so detailed routing started. ASAP7's
 technology LEF has no antenna rules, and ``check_antennas`` found nothing.
 
-Detailed routing was stopped by hand in its first pass: the router used 12.3
-GB at 10% of the pass, 19.2 GB at 20% and 24 GB soon after, still growing by
-about 1.2 GB every 30 s, on a machine that other runs shared. No routed
-database, fill, GDS or sign-off run exists yet. ``flow/finish.tcl`` (filler
-cells, supplies, database and DEF before extraction) ran only on the tree's
-database, up to extraction.
+Detailed routing was stopped in its first pass. The router used 12.3 GB at
+10% of the pass, 19.2 GB at 20% and 24 GB soon after, still growing by about
+1.2 GB every 30 s, while the machine also ran other jobs. No routed database,
+filler cells, GDS or sign-off run came from ``route-1``. ``flow/finish.tcl``
+(filler cells, supplies, database and DEF before extraction) ran only on the
+tree's database, up to extraction.
 
 .. image:: cts_k3.png
 
-Next: detailed route with the machine to itself and a memory watch, then fill,
-GDS and the full sign-off run.
+The detailed route that followed is in ``runs/route-pin-face.rst``.

@@ -49,7 +49,7 @@ moves early port registers only. The macro lead is nearer its aim of 40 ps
 than in ``cts-1`` (33.7 to 69.6 ps), though five of seven macros are still
 more than 10 ps early. The tree's picture is ``cts_3.png``.
 
-The project's own reports read the tree database with placement estimates
+The project's reports read the tree database with placement estimates
 (``flow/report_design.tcl`` at SS and FF, ``flow/report_loops.tcl`` at SS),
 each corner in a session of its own:
 
@@ -156,9 +156,9 @@ The router's first pass took 49 minutes and ended with 36,397 violations at
        Completing 90% with 13792 violations.
        elapsed time = 00:56:14, memory = 29998.93 (MB).
 
-The second pass took 88 minutes, in part beside other runs. The run was
-ended in its third pass, at 13,792 violations, by the end of the session, so
-no routed database, GDS or sign-off run of it exists. The router's violation
+The second pass took 88 minutes, in part while the machine also ran other
+jobs. The run was stopped in its third pass, at 13,792 violations, so no
+routed database, GDS or sign-off run of it exists. The router's violation
 report is written only from the fifth pass on, so where the violations lie
 was not seen. Global and detailed route are now separate stages, and a
 detailed route can restart from ``7_groute.odb`` with more threads.

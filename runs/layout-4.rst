@@ -181,7 +181,7 @@ breaks the M4 rules. The route was stopped after the fifth pass.
 
 The floorplan now lowers each macro until its pins lie on the M4 track
 below, which leaves gaps of under 48 nm inside a stack. The floorplan check
-fails any macro signal pin off the M4 tracks; on the database of
+fails any macro signal pin off the M4 tracks. On the database of
 ``placement-4`` it reports 208 such pins on each of the seven macros.
 
 Rebuild with the macros on the tracks
@@ -276,6 +276,15 @@ groups were end-of-line keep-outs on M2 (543) and spacing on M3 (230), spread
 over the core. The routed layout has 657,347 um of signal wire and 922,593
 vias on M2 to M7, with nothing on M1, M8 or M9.
 
+The pictures below are ``make image`` on the routed database of ``route-6``:
+the layout with its signal and clock wires, and the placement density.
+
+.. image:: route_6.png
+   :alt: Routed layout of route-6 (make image)
+
+.. image:: route_6_density.png
+   :alt: Placement density of route-6 (make image)
+
 Timing of the routed layout and a first ECO
 -------------------------------------------
 
@@ -290,8 +299,8 @@ On extracted parasitics the routed layout missed setup at SS and hold at FF
 
 The worst setup path starts at ``u_srs_in/beat_data[116]``, a scan flop of
 the smallest size whose QN drives 25.6 fF of routed wire with a 331 ps slew
-(185 ps in the flop, then 124 ps in an INVx1 with nine loads). Global route
-had estimated that net light enough to leave alone.
+(185 ps in the flop, then 124 ps in an INVx1 with nine loads). The global
+route estimate of that net was optimistic enough that repair left it alone.
 
 A trial ECO script on the routed database, which is not in the repository,
 repaired both on that view (15 cells resized
@@ -299,6 +308,6 @@ for setup, 94 hold buffers, 399 nets with their wires removed), with an
 incremental global route around the repair. The global route then gave
 guides to all 93,758 nets (997,777 guides), and the router's first pass
 routed every net again over its old wires: it stood at 919,562 violations
-at 40% and was stopped. The ECO stage is not in the flow yet, so the layout
-below is the routed database with fill, and its timing misses stand in the
-sign-off run.
+at 40% and was stopped. The ECO stage was not yet in the flow, so
+``signoff-1`` judged the routed database with filler cells
+(``runs/signoff-1.rst``), and its timing misses stand in that run.

@@ -31,7 +31,8 @@ Two causes:
   maximum fanout of 24 set in the SDC. The net is now 80 buffers in 6 levels.
 
 A repair margin of 10 ps was added after the worst endpoint lost 0.2 ps in
-legalization in an intermediate run.
+legalization in an intermediate placement run. That run has no name or
+record of its own, and the figure comes from this record only.
 
 placement-2
 -----------
@@ -110,5 +111,8 @@ database passes lock, placement, exceptions, constrained and sdc.
 
 Open: only the worst 5% of the violating endpoints are repaired, and several
 groups keep only 6 to 12 ps before the clock tree. Hold, the clock tree and
-routing were not run. A clean clone of the same commit placed 84,084 cells at
-+6.8 ps, so the flow does not repeat exactly across checkouts.
+routing were not run. A placement of the same commit in a clean clone placed
+84,084 cells at +6.8 ps, so the flow does not repeat exactly across
+checkouts. That clone run has no name or row of its own in
+``runs/runs.rst``, and its figures come from this record only.
+``runs/closure-1.rst`` (Repeatability) traces the difference to synthesis.

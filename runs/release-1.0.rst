@@ -1,21 +1,21 @@
 Release run 1.0
 ===============
 
-``make signoff`` from a clean checkout, with ``build/`` absent, on this
-machine (15 cores, 47 GB), ``NUM_CORES=14``. The checkout is a fresh clone
-of the repository; nothing was copied into it.
+``make signoff`` ran from a clean checkout, with ``build/`` absent, on a
+machine of 15 cores and 47 GB, with ``NUM_CORES=14``. The checkout is a
+fresh clone of the repository, and nothing was copied into it.
 
 How the run went
 ----------------
 
-The run did not go through in one command. It started on commit 0b9fbd3;
-the post-route ECO stage changed four times while the first stages ran and
+The run did not go through in one command. It started on commit 0b9fbd3.
+The post-route ECO stage changed four times while the first stages ran and
 after they had run, and each time the checkout was moved to the new commit
 and ``make signoff`` was started again in the same folder. Every stage is
 rebuilt when the content of one of its inputs changes (the content stamps in
-``build/flow/hash``), and no commit in between changed an input of a stage
+``build/flow/hash``). No commit in between changed an input of a stage
 before the ECO, so synthesis, floorplan, scan, placement, tree, global and
-detailed route ran once each; from the ECO on, every stage ran at the last
+detailed route ran once each. From the ECO on, every stage ran at the last
 commit. What ran, in UTC on 2026-12-21:
 
 .. list-table::
@@ -27,46 +27,48 @@ commit. What ran, in UTC on 2026-12-21:
    * - 00:44:55
      - 0b9fbd3
      - synthesis (211 s), floorplan, power grid, scan (19 s), placement
-       (366 s), tree (591 s), global route with repair (1,130 s); stopped
-       at the start of detailed route
+       (366 s), tree (591 s) and global route with repair (1,130 s), then
+       stopped at the start of detailed route
    * - 01:30:20
      - d207a18 (ECO scripts only)
-     - detailed route from its start; make itself was stopped at 01:32 to
+     - detailed route from its start. make itself was stopped at 01:32 to
        take later ECO commits, and the router ran on alone to its end at
-       02:54:22 (5,028 s)
+       02:54:22 (5,028 s).
    * - 02:54:23
      - a4fbf0e (ECO scripts only)
-     - extraction (50 s), ECO swap session (277 s); the ECO repair session
-       stopped on RSZ-0074 (below)
+     - extraction (50 s) and ECO swap session (277 s). The ECO repair
+       session stopped on RSZ-0074 (below).
    * - 03:19:33
      - a3e5d5c (ECO scripts only)
-     - ECO swap and repair sessions; stopped in the ECO route to take the
+     - ECO swap and repair sessions, stopped in the ECO route to take the
        next commit
    * - 03:37:55
      - 9a2e3d1 (ECO scripts only)
      - ECO swap (292 s) and repair (330 s) sessions, ECO route, final
-       stage, GDS, ``signoff run``, the own checks and the views
+       stage, GDS, ``signoff run``, the project's checks and the views
    * - 03:56
      - 46f8367 (``signoff/pending`` only)
-     - the checkout moved during the ECO route; make's later steps read
+     - the checkout moved during the ECO route, and make's later steps read
        the new pending rows
 
 The ECO changes between the commits, each from a named failure:
 
-- a4fbf0e: the repair session stopped on RSZ-0074 (``u_merge/kept_word[223]``):
-  the resizer's own Vt swap left it to estimate the swapped cell's nets from
-  the incrementally loaded global route, which does not reach the register
-  file's pin. A trial without a global route loaded crashed in the router's
-  callback on the resizer's swap (signal 11 in ``GlobalRouter::addDirtyNet``).
-- a3e5d5c: the setup Vt swaps moved into the swap session, made by odb one
-  cell at a time; the port-register swaps walk up to four tree buffers and
+- a4fbf0e. The repair session stopped on RSZ-0074
+  (``u_merge/kept_word[223]``). The resizer's own Vt swap left it to estimate
+  the swapped cell's nets from the incrementally loaded global route, which
+  does not reach the register file's pin. A trial without a global route
+  loaded crashed in the router's callback on the resizer's swap (signal 11
+  in ``GlobalRouter::addDirtyNet``).
+- a3e5d5c. The setup Vt swaps moved into the swap session, made by odb one
+  cell at a time. The port-register swaps walk up to four tree buffers and
   judge the sum of what the registers exceed the window by. One swap per
-  register had left the worst port register at 44.5 ps (SS, derated);
+  register had left the worst port register at 44.5 ps (SS, derated), and
   this took it to 35.5 ps.
-- 9a2e3d1: a tree buffer whose clock pins stay over 57 ps is tried at
-  other sizes. On this build the buffer (``clkbuf_4_3__f_u_product/operand_clk``)
-  is a BUFx24 already; BUFx16f and BUFx12f read 66.2 and 68.5 ps against
-  64.8 ps (slow corner), so none was kept.
+- 9a2e3d1. A tree buffer whose clock pins stay over 57 ps is tried at other
+  sizes. On this build the buffer
+  (``clkbuf_4_3__f_u_product/operand_clk``) is a BUFx24 already. BUFx16f
+  and BUFx12f read 66.2 and 68.5 ps against 64.8 ps (slow corner), so none
+  was kept.
 
 Layout
 ------
@@ -129,7 +131,6 @@ Sign-off
 
 .. code-block:: text
 
-   N/A   lock         (no lock folder is found beside the release folder, so nothing was compared)
    PASS  size         2 of 2 items passed, 40 s
    PASS  structure    7 of 7 items passed, 54 s
    PASS  placement    4 of 4 items passed, 62 s
@@ -168,7 +169,7 @@ Sign-off
             power_mw=105.01 period_ns=0.8138 setup_slack_ns=0.010331 hold_slack_ns=0.00327 timed_endpoints=57130
    SIGNOFF FAIL sca (not signed off): 26 passed; failed: clocks, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The verdict is **SIGNOFF FAIL**; release 1.0 is not signed off. What closed
+The verdict is **SIGNOFF FAIL**, so release 1.0 is not signed off. What closed
 against ``route-7``: setup at every corner (+10.3 ps at SS, was -30.9),
 hold at every corner (+3.3 ps at FF, was -5.1), slew (worst 312.5 ps against
 320, was 343.3), IR drop 2.70% and 2.72%, DRC, LVS, routing, equivalence,
@@ -176,30 +177,29 @@ the RTL comparison and the gate-level bench. What failed:
 
 - Port registers of ``clk``: 45.4 ps from the mean arrival at SS (189 of
   1,288 registers over 40.69 ps), 42.1 at TT, 40.8 at FF, all in the bus
-  pipeline's second stage. The swap session read the worst at 35.5 ps (SS,
-  derated) on the routed database before the ECO route; the ECO route then
-  took every net, clock nets too, again from its guide. A single-corner SS
-  session read the register at +48.3 ps (derated) on the swapped database
-  and +47.4 ps on the final one: the second route did not move it, and the
-  swap session never saw it, since its list of port registers (timed paths
-  from the inputs and to the outputs) misses the bus pipeline's second
-  stage, which ``make design-report`` and sign-off count
-  (``runs/closure-1.rst``).
+  pipeline's second stage. The swap session had read the worst at 35.5 ps
+  (SS, derated) before the ECO route, which took every net, clock nets too,
+  again from its guide. The second route did not move the register. The swap
+  session never saw it, because its list of port registers (timed paths from
+  the inputs and to the outputs) misses that stage, which ``make
+  design-report`` and sign-off count. ``runs/closure-1.rst`` (ECO on the
+  release build) gives the measurements on the swapped and final databases.
 - Clock-pin slew at TT: 63.3 ps on 13 pins of one BUFx24 tree buffer in
   ``u_product``, under its pending row.
 - ``record``: the figures of this build differ from those recorded by
-  ``signoff-3`` on ``route-7``; they are recorded by the run below.
+  ``signoff-3`` on ``route-7``. The run below records them.
 
-The lock is not found from the release folder (it sits beside the working
-checkout), so ``lock`` is not applicable here; the run below, from the
-working checkout on the same build, compares it.
+The block of tool lines above leaves out the line of the ``lock`` check. The
+lock check was not applicable in the release folder, because no locked limits
+were found from it. ``signoff-4`` below, from the working checkout on the
+same build, compared them and passed.
 
-Own checks and views
---------------------
+The project's checks and views
+------------------------------
 
-``flow/signoff.sh`` ran them after ``signoff run`` on the final database;
-its summary line is ``7 passed, 2 failed`` (the failures are ``signoff run``
-and ``make design-report``):
+``flow/signoff.sh`` ran them after ``signoff run`` on the final database.
+Its summary line is ``7 passed, 2 failed``, and the failures are ``signoff
+run`` and ``make design-report``:
 
 .. code-block:: text
 
@@ -233,10 +233,10 @@ report.
 Time
 ----
 
-The last ``make signoff`` ran 8,259 s (2 h 18 min, ECO to the own checks);
-from the first start at 00:44:55 to its end at 05:55:34 took 5 h 11 min,
-including the stops above. The stages before the ECO took 2,332 s plus the
-detailed route's 5,028 s.
+The last ``make signoff`` ran 8,259 s (2 h 18 min, from the ECO to the
+project's checks). From the first start at 00:44:55 to its end at 05:55:34
+took 5 h 11 min, including the stops above. The stages before the ECO took
+2,332 s plus the detailed route's 5,028 s.
 
 Sign-off from the working checkout (signoff-4)
 ----------------------------------------------
@@ -244,7 +244,8 @@ Sign-off from the working checkout (signoff-4)
 ``signoff run signoff/sca.toml -D flow=<release build> -j 8 --record --out
 build/signoff_release``, from the working checkout at 46f8367 on the
 release build, compares the lock and records the build's figures in
-``runs/signoff.csv`` (30 minutes, beside the release run's own checks):
+``runs/signoff.csv``. It took 30 minutes and ran while the release run's
+project checks went on:
 
 .. code-block:: text
 
@@ -259,4 +260,4 @@ release build, compares the lock and records the build's figures in
 
 Every other check passed as in the release run. The pending row for the
 port registers (``sca:clocks:port_skew/*``) was written while this run was
-going, and it did not apply to it; no run has judged that row yet.
+going, and it did not apply to it. No run has judged that row yet.

@@ -34,7 +34,7 @@ What ran, in UTC on 2026-12-21, in one folder:
        ``signoff run``: SIGNOFF FAIL on one hold endpoint at FF (below)
    * - 10:37:40
      - 60969e9 (``Makefile`` and ``flow/finish.tcl`` only)
-     - make was stopped during its own checks, and started again at
+     - make was stopped during the project's checks, and started again at
        10:37:45 on the new commit: extraction of the ECO's routed
        database (47 s), the last swap session (280 s), final stage (360 s),
        then ``signoff run``, which failed LVS and DRC: make had not written
@@ -110,7 +110,7 @@ repair session's lines:
    eco after repair: fast    setup  161.8 ps, hold    3.1 ps
    eco: 0 Vt swaps, 1 cells resized or moved, 6 cells added, 14 nets on them
 
-(legalization moved the buffer 3.9 um at most.) Not known from these runs:
+Legalization moved the buffer by 3.9 um at most. Not known from these runs:
 the slew and arrival that the second route gives the moved buffer's nets.
 
 Repeat of the stages before the ECO
@@ -235,7 +235,7 @@ Stages
    8_final 359.98 s      (the first final stage, before the last swap session, took 383.77 s)
    8_gds 21.79 s
 
-The ECO (``reports/7_eco.txt``), as ``eco-8a`` and ``eco-8b`` foretold:
+The ECO (``reports/7_eco.txt``), as in ``eco-8a`` and ``eco-8b``:
 
 .. code-block:: text
 
@@ -299,6 +299,34 @@ Sign-off
    figures: bench_cycles_per_vector=4 bench_burst_cycles_per_vector=4 bench_hold_cycles_per_vector=4 synth_cells=85188 die_area_um2=26920 core_area_um2=26206 cell_area_um2=13215 wire_length_um=6.5623e+05 power_mw=105.11 period_ns=0.8138 setup_slack_ns=0.01262 hold_slack_ns=0.000723 timed_endpoints=57130 exceptions=16 excepted_endpoints=64 max_delays_ns=0.8138
    SIGNOFF PASS sca: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release-1.0``
+     - ``release-1.1``
+   * - port registers of ``clk`` from the mean arrival at SS (limit 40.69 ps)
+     - 45.4 ps, 189 of 1,288 over
+     - 35.2 ps, none over
+   * - the same at TT and FF
+     - 42.1 and 40.8 ps
+     - 35.5 and 37.3 ps
+   * - worst register clock-pin slew at TT (limit 60 ps)
+     - 63.3 ps, 13 pins over
+     - 42.3 ps
+   * - setup WNS at SS
+     - +10.3 ps
+     - +12.6 ps
+   * - hold WNS at FF
+     - +3.3 ps
+     - +0.7 ps
+   * - SLVT share of the standard cells
+     - 14.02%
+     - 14.04%
+   * - verdict
+     - SIGNOFF FAIL
+     - SIGNOFF PASS
+
 The verdict is **SIGNOFF PASS**. The items that decided the two classes
 open on release 1.0, and the closest margins:
 
@@ -316,16 +344,15 @@ open on release 1.0, and the closest margins:
    ir      drop/VSS                2.7221 % (at most 3), 19.1 mV at u_pwr_bank[1].u_bank/u_ram/u_macro (57.154, 110.976)
    power   total                   105.1 mW on the run test=workload, mode func, corner TT
 
-The release folder lies beside a copy of the locked limits on this machine,
-so ``lock`` was compared (it was not applicable in release 1.0). ``record``
-compared the figures with ``runs/signoff.csv`` (``signoff-4``, release 1.0)
-and passed; the file was not written again.
+``lock`` passed here, where it was not applicable in release 1.0.
+``record`` compared the figures with ``runs/signoff.csv`` (``signoff-4``,
+release 1.0) and passed. The file was not written again.
 
 Bus latency with SS delays
 --------------------------
 
 ``make bus-sim-sdf BUS_SDF_DIR=<own folder>`` on the final database and
-extraction of ``release-1.1``, started by hand beside ``signoff run``
+extraction of ``release-1.1``, run outside ``make signoff``, beside ``signoff run``
 (391 s, of which 193 s in Icarus):
 
 .. code-block:: text
@@ -344,7 +371,7 @@ Release bars
 
 Run ``signoff-5``: ``signoff run signoff/sca.toml -D flow=<release build> -j 8 --release --out
 build/signoff_rel11``, from the working checkout at 6b7431e on the release
-build, beside the run's own checks (31 minutes):
+build, beside the run's project checks (31 minutes):
 
 .. code-block:: text
 
@@ -354,8 +381,8 @@ build, beside the run's own checks (31 minutes):
 
 Every check passed as in the run above, with the same figures.
 
-Own checks and views
---------------------
+Project checks and views
+------------------------
 
 ``flow/signoff.sh`` ran them after ``signoff run`` on the final database;
 its summary line is ``9 passed, 0 failed``:
@@ -404,6 +431,6 @@ Time
 
 From the start at 06:23:49 to the end of the last ``make signoff`` at
 12:05:10 took 5 h 41 min, including the two stops. The last ``make
-signoff`` ran 3,203 s (GDS, ``signoff run``, own checks and views). The
+signoff`` ran 3,203 s (GDS, ``signoff run``, the project's checks and views). The
 stages through the detailed route took 6,609 s, the ECO with its route
 5,899 s, the last swap session with its extraction 327 s.

@@ -49,6 +49,15 @@ Runs
      - n/a
      - n/a
      - verification, readout-starvation
+   * - function-2 (frozen RTL)
+     - RTL bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 bench runs, 99.32% of lines, mutants 27 of 30 and 20 of 20
+     - verification
    * - cts-1 (placement-2)
      - clock tree
      - +5.3
@@ -139,6 +148,15 @@ Runs
      - not run
      - 84,328 placed cells, 4,784 hold buffers
      - layout-4
+   * - route-5a (cts-4, the reserve of route-4)
+     - global route and repair
+     - -12.3 after repair
+     - not read
+     - +1.2 after repair
+     - 0
+     - not routed
+     - M2 and M3 held 56% of the demand, 805,193 um of global wire
+     - layout-4
    * - route-5 (cts-4, more M2 and M3 reserve)
      - detailed route, stopped after five passes
      - -8.0 at global route
@@ -182,7 +200,7 @@ Runs
      - -10.3 / -6.8 at FF
      - n/a
      - n/a
-     - worst 50 setup endpoints 28.2 ps light on the estimate
+     - worst 50 setup endpoints 28.2 ps optimistic on the estimate
      - closure-1
    * - hold-report-6 (route-6)
      - hold buffer trace at FF
@@ -229,7 +247,7 @@ Runs
      - n/a
      - placement equal at 2 and 4 threads; synthesis order follows the environment
      - closure-1
-   * - route-7 (placement, tree, global and detailed route)
+   * - route-7 (route-7c among the bus placements; placement, tree, global and detailed route)
      - GDS, without the ECO
      - -30.9 (extracted, SS)
      - -289.0
@@ -240,9 +258,9 @@ Runs
      - closure-1
    * - eco-7 (route-7)
      - ECO repair and detailed route, stopped by the router
-     - +5.3 after repair, on paper
+     - +5.3 after repair, on the ECO's own timing before routing
      - n/a
-     - +3.1 after repair, on paper
+     - +3.1 after repair, on the ECO's own timing before routing
      - n/a
      - 2,900, 1,728 and 807 violations, then DRT-1231
      - 23 cells added, 717 nets routed again
@@ -381,6 +399,15 @@ Runs
      - 0
      - DRC and LVS pass
      - clocks pass: port registers 35.2 ps at SS, clock-pin slew within 60 ps at TT
+     - release-1.1
+   * - release-1.1 (second verdict)
+     - the same run after the last swap session; SIGNOFF FAIL on LVS and DRC against a GDS that make had not written again
+     - +12.6
+     - 0.0
+     - +0.7 at FF
+     - 0
+     - LVS and DRC fail on 2 cells that differ between the GDS and the database
+     - GDS rule fixed in 6b7431e
      - release-1.1
    * - release-1.1
      - the same run after the last swap session and the GDS rule; SIGNOFF PASS

@@ -29,7 +29,8 @@ the default build at 3). Timing was not judged in these runs.
      - 143.9 x 201.4
      - 38,698
 
-Both counts lie far above the statement's estimate, so the rule picks K = 3.
+Both counts lie far above the specification's estimate of about 50,000 placed
+cells, so the rule picks K = 3.
 The counts come from ``place: 112195 cells, SLVT 19.6%`` in the K = 4
 placement log and from the first K = 3 placement (``placement-1``).
 

@@ -3,7 +3,8 @@ Bench, coverage and mutants
 
 Run ``function-1``: ``signoff run signoff/sca.toml --only
 lock,design,bench,mutants,coverage -j 4`` on commit 21168a9 (RTL as in
-c05b95c except the fabric reset flop, which was bench-checked alone).
+c05b95c except the fabric reset flop, which was checked alone with the
+bench).
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +47,8 @@ none yet). The four-state reset simulation (``make reset-sim``: 8 passed, 0
 failed) and the scan shift simulation (``make scan-sim``: 8 of 8 chains on a
 placed netlist) run in CI.
 
-Own checks seen to fail
------------------------
+The project's checks seen to fail
+---------------------------------
 
 Each check that the project writes was run once on a bad input:
 
@@ -106,6 +107,17 @@ Each check that the project writes was run once on a bad input:
      - the expected latency set to 1 and to 3 cycles (``+latency``)
      - ``bus latency 1: FAIL, 10000 cycles of 265 bits checked, 10000
        mismatched`` and the same for 3, exit 1
+   * - ``make hold-report`` (``flow/report_hold_buffers.tcl``)
+     - the placed database, which has no hold buffers (run ``hold-bad``, on
+       the ``release-1.1b`` build)
+     - ``build/flow/sca/5_place.odb holds no buffer named hold<N>, so
+       repair_timing -hold inserted none``, exit 1
+   * - ``make hold-report``
+     - a copy of the tree database with the output of hold buffer
+       ``hold4275`` disconnected (``hold-bad``)
+     - ``report_hold_buffers: FAIL chain hold7868 has no constrained hold
+       path``, exit 1. The tree database itself gives ``3685 chains of 3735
+       hold buffers traced``, exit 0.
 
 Frozen RTL
 ----------
@@ -119,8 +131,8 @@ lock,design,bench,coverage,mutants -j 3`` on the RTL frozen at 50fb823.
    * - check
      - result
    * - bench
-     - 12 of 12 runs pass, 3.3 s of simulation; 4.000 cycles per vector in
-       ``workload``, ``hopend_burst`` and ``readout_hold``
+     - 12 of 12 runs pass in 3.3 s of simulation, with 4.000 cycles per
+       vector in ``workload``, ``hopend_burst`` and ``readout_hold``
    * - lines
      - 99.32% (877 of 883)
    * - branches
@@ -221,7 +233,7 @@ no mutant there and the three survivors stay in the figures.
 
 The before column is the same command without the checkers. The extra bench
 adds its own build and two runs to every mutant, which costs 136 s in the
-mutants check and buys nothing there.
+mutants check and catches no mutant there.
 
 Each assertion was seen to fail on a copy of the RTL under
 ``build/tb_mutants/scratch``, built with the bench and the checkers:
