@@ -427,3 +427,12 @@ Runs
      - DRC and LVS pass
      - lock and record pass; same figures as release-1.1
      - release-1.1
+   * - function-5 (frozen RTL, new machine)
+     - RTL bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16 of 16 bench items, 99.32% of lines, 98.88% of branches, mutants 27 of 30 and 20 of 20
+     - verification

@@ -272,3 +272,34 @@ Each assertion was seen to fail on a copy of the RTL under
 
 The three survivors remain, for the reasons above. Not run in this record:
 lock and gatesim, which the checkers do not enter.
+
+Frozen RTL on a new machine
+---------------------------
+
+Run ``function-5``: ``signoff run signoff/sca.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/sig_rtl`` on 259a7c4
+(RTL as frozen at 50fb823), on the machine of ``release-1.1b``, 693 s. It
+ended in SIGNOFF PARTIAL with all five checks passed:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 13 s
+   PASS  bench        16 of 16 items passed, 361 s
+   PASS  coverage     3 of 3 items passed, 455 s
+   PASS  mutants      2 of 2 items passed, 693 s
+   figures: bench_cycles_per_vector=4 bench_burst_cycles_per_vector=4 bench_hold_cycles_per_vector=4
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``function-5``
+   * - RTL simulation of the bench
+     - 3.1 s
+   * - lines, branches
+     - 99.32%, 98.88%
+   * - mutants, all modules and control logic
+     - 90.0% (the three survivors above), 100.0%
+
+The figures equal those of ``function-2`` and ``function-3``.

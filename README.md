@@ -24,104 +24,108 @@ integration notes are `doc/integration.rst`. Run records are in `runs/`.
 ## Status
 
 The RTL is frozen at commit 50fb823, and the outline is fixed at 138.672 x
-194.130 um. Release 1.1 was run with `make signoff` from a clean checkout
-(`runs/release-1.1.rst`): the layout `release-1.1` was built from the frozen
-RTL to GDS, repaired by the post-route ECO stage and its last swap session,
-and judged by `signoff run`. **Release 1.1 is signed off**: `signoff run`
-ended in SIGNOFF PASS (29 checks passed; not applicable: frozen, antenna,
-rebuilt, levels, faults), the lock comparison among them, and the own checks
-passed (reset and scan simulations, bus latency, loop report, design report,
-hold buffer report, and the views with their read-back: 9 of 9).
-`signoff run signoff/sca.toml --release` on the same build passed as well. The tag `v1.1` marks the commit that the run
-ended on (6b7431e).
+194.130 um. **Release 1.1 is signed off.** Its run of `make signoff` from a
+clean checkout (`runs/release-1.1.rst`) built the layout `release-1.1` from
+the frozen RTL to GDS, and `signoff run` ended in SIGNOFF PASS with 29 checks
+passed and the lock comparison among them. Five checks had nothing to judge
+(frozen, antenna, rebuilt, levels, faults). The project's checks and the
+hand-off views passed as well (`flow/signoff.sh`: 9 passed, 0 failed), and
+`signoff run signoff/sca.toml --release` on the same build passed (`signoff-5`).
 
-Release 1.0 (`runs/release-1.0.rst`, tag `v1.0`) is not signed off: it
-ended in SIGNOFF FAIL on the port registers of `clk` (45.4 ps at SS) and on
-clock-pin slew at TT (63.3 ps). Release 1.1 has the same RTL, constraints
-and flow up to the detailed route, and closes both in the ECO stage
-(`runs/release-1.1.rst`).
+The release run did not go through in one start. It began on 0b16020, and
+the checkout moved to 7550e19 (ECO scripts only) during global route while
+make went on. After a hold miss at FF, make was started again on 60969e9,
+and after a GDS that make had not written again (LVS and DRC failed on it),
+on 6b7431e, both in the same folder. The stages before the ECO ran once. The verdict comes from
+the last start, on commit 6b7431e, which carries the tag `v1.1`.
 
-| target (specification) | measured | run |
-|---|---|---|
-| clock 813.8 ps at SS, 5% OCV, extracted | setup WNS +12.6 ps at SS; TT +144.5, FF +205.6 | `release-1.1` |
-| hold at every corner | +0.7 ps at FF, +10.6 at TT, +14.0 at SS | `release-1.1` |
-| slew, capacitance and fanout limits | met; worst slew 312.8 ps against 320 ps at SS | `release-1.1` |
-| clock slew at most 60 ps at TT | 42.3 ps | `release-1.1` |
-| port registers within 40 ps of the mean clock arrival | 35.2 ps at SS, 35.5 at TT, 37.3 at FF (1,288 registers; limit 40.69 ps) | `release-1.1` |
-| one vector per four cycles, sustained | 4.000 cycles per vector | `function-4` (bench `workload`), `release-1.1` |
-| full rate while every port ends a hop in one round, readouts waiting | 4.000 | `function-4` (bench `hopend_burst`), `release-1.1` |
-| results bit-exact to the reference model | bench passes on RTL, and on the synthesized and routed netlists (24 of 24) | `release-1.1` |
-| line and branch coverage 90% | 99.3% and 98.9% | `function-4`, `release-1.1` |
-| mutants 85% of 30, 70% of 20 in control | 27 of 30 (90.0%), 20 of 20 | `function-4`, `release-1.1` |
-| netlist equal to the synthesized netlist and to the RTL | equivalence and RTL comparison pass on the routed netlist | `release-1.1` |
-| crossings and structure | pass on the routed netlist | `release-1.1` |
-| DRC, LVS, routing | pass; 0 router violations, 656,230 um of wire on M2 to M7 | `release-1.1` |
-| IR drop at most 3% | 2.70% on VDD, 2.72% on VSS | `release-1.1` |
-| power on the workload (TT) | 105.1 mW | `release-1.1` |
-| SLVT at most 25% of cells | 14.04% of 91,331 standard cells (12.43% of their area), tap and filler cells left out | `make design-report` in `release-1.1` |
-| outline 138.672 x 194.130 um (fixed) | 138.672 x 194.130 um (26,920 um2) | `release-1.1` |
-| about 50,000 placed cells (estimate) | 84,373 placed, 95,143 after the ECO (sizing rule: runs/sizing.rst) | `release-1.1` |
-| per-bank loop slack at SS with OCV | macro to R1 +143.4 to +212.1 ps, R1 to R1 +286.5 to +336.8 ps (extracted) | `make loops` in `release-1.1` (runs/loops-release-1.1.rst) |
-| macro clock pins about 40 ps ahead of their bank's flops | 36.4 to 54.1 ps at SS, 24.8 to 38.5 ps at FF (extracted) | `make design-report` in `release-1.1` |
-| clock insertion and skew at the registers | clk 349.9 to 428.3 ps at SS (skew 78.3 ps), 205.6 to 270.6 ps at FF (skew 65.0 ps) | `make design-report` in `release-1.1` |
-| no control output unknown after reset | 8 passed, 0 failed | `make reset-sim` in `release-1.1` |
-| scan shift through every chain | 8 of 8 chains on the routed netlist | `make scan-sim` in `release-1.1` |
-| two-cycle bus latency on a netlist | passes on the routed netlist (9,999 cycles of 265 bits, zero-delay cell models); seen to fail at latencies 1 and 3 on the tree netlist | `make bus-sim` in `release-1.1`, `cts-1` |
-| two-cycle bus latency with SS delays | passes (503 cycles of 265 bits, SDF at SS on the bus cone); seen to fail at latencies 1 and 3 on `route-6` | `make bus-sim-sdf` on `release-1.1`, `route-6` |
+Release 1.0 (`runs/release-1.0.rst`, commit 46f8367, tag `v1.0`) is not
+signed off. It ended in SIGNOFF FAIL on the port registers of `clk` (45.4 ps
+at SS), on clock-pin slew at TT (63.3 ps) and on the record comparison.
+Release 1.1 has the same RTL, constraints and flow up to the detailed route,
+and closes both classes in the ECO stage.
 
-The `release-1.1` figures come from the run of commits 0b16020 to 6b7431e
-recorded in `runs/release-1.1.rst` (sign-off figures from its last
-`signoff run`, on 6b7431e). The closure runs are in `runs/closure-1.rst`,
-sign-off figures of `release-1.0` in `runs/signoff.csv`, which the
-`record` check of `release-1.1` compared within its bounds.
+RELEASE_1_1B
+
+| target (specification) | measured | run | commit |
+|---|---|---|---|
+| clock 813.8 ps at SS, 5% OCV, extracted | setup WNS +12.6 ps at SS, met at TT and FF | `release-1.1` | 6b7431e |
+| hold at every corner | +0.7 ps at FF, +10.6 at TT, +14.0 at SS | `release-1.1` | 6b7431e |
+| slew, capacitance and fanout limits | met, worst slew 312.8 ps against 320 ps at SS | `release-1.1` | 6b7431e |
+| clock slew at most 60 ps at TT | 42.3 ps | `release-1.1` | 6b7431e |
+| port registers within 40 ps of the mean clock arrival | 35.2 ps at SS, 35.5 at TT, 37.3 at FF (1,288 registers, limit 40.69 ps) | `release-1.1` | 6b7431e |
+| one vector per four cycles, sustained | 4.000 cycles per vector (bench `workload`) | `function-5`, `release-1.1` | 259a7c4, 6b7431e |
+| full rate while every port ends a hop in one round, readouts waiting | 4.000 (bench `hopend_burst`) | `function-5`, `release-1.1` | 259a7c4, 6b7431e |
+| results bit-exact to the reference model | bench passes on RTL, and on the synthesized and routed netlists (24 of 24) | `release-1.1` | 6b7431e |
+| line and branch coverage 90% | 99.3% and 98.9% | `function-5`, `release-1.1` | 259a7c4, 6b7431e |
+| mutants 85% of 30, 70% of 20 in control | 27 of 30 (90.0%), 20 of 20 | `function-5`, `release-1.1` | 259a7c4, 6b7431e |
+| netlist equal to the synthesized netlist and to the RTL | equivalence and RTL comparison pass on the routed netlist | `release-1.1` | 6b7431e |
+| crossings and structure | pass on the routed netlist | `release-1.1` | 6b7431e |
+| DRC, LVS, routing | pass, 0 router violations, 656,225 um of wire on M2 to M7 | `release-1.1` | 6b7431e |
+| IR drop at most 3% | 2.70% on VDD, 2.72% on VSS | `release-1.1` | 6b7431e |
+| power on the workload (TT) | 105.1 mW | `release-1.1` | 6b7431e |
+| SLVT at most 25% of cells | 14.04% of 91,331 standard cells (12.43% of their area), tap and filler cells left out | `make design-report` in `release-1.1` | 6b7431e |
+| outline 138.672 x 194.130 um (fixed) | 138.672 x 194.130 um (26,920 um2) | `release-1.1` | 6b7431e |
+| about 50,000 placed cells (estimate) | 84,373 placed, 95,143 after the ECO (sizing rule in `runs/sizing.rst`) | `release-1.1` | 6b7431e |
+| per-bank loop slack at SS with OCV | macro to R1 +143.4 to +212.1 ps, R1 to R1 +286.5 to +336.8 ps (extracted) | `make loops` in `release-1.1` (`runs/loops-release-1.1.rst`) | 6b7431e |
+| macro clock pins about 40 ps ahead of their bank's flops | 36.4 to 54.1 ps at SS, 24.8 to 38.5 ps at FF (extracted) | `make design-report` in `release-1.1` | 6b7431e |
+| clock insertion and skew at the registers | clk 349.9 to 428.3 ps at SS (skew 78.3 ps), 205.6 to 270.6 ps at FF (skew 65.0 ps) | `make design-report` in `release-1.1` | 6b7431e |
+| no control output unknown after reset | 8 passed, 0 failed | `make reset-sim` in `release-1.1` | 6b7431e |
+| scan shift through every chain | 8 of 8 chains on the routed netlist | `make scan-sim` in `release-1.1` | 6b7431e |
+| two-cycle bus latency on a netlist | passes on the routed netlist (9,999 cycles of 265 bits, zero-delay cell models), fails at latencies 1 and 3 | `make bus-sim` in `release-1.1`, and `cts-1` for the failing latencies | 6b7431e |
+| two-cycle bus latency with SS delays | passes (503 cycles of 265 bits, SDF at SS on the bus cone), fails at latencies 1 and 3 | `make bus-sim-sdf` on `release-1.1`, and `route-6` for the failing latencies | 6b7431e |
+
+The sign-off figures of `release-1.1` come from its last `signoff run`, and
+the others from the project's checks of the same run. `function-5` is
+`signoff run --only lock,design,bench,coverage,mutants` on the frozen RTL
+(`runs/verification.rst`). The closure runs are in `runs/closure-1.rst`.
+`runs/signoff.csv` holds the sign-off figures of `release-1.0`, and the
+`record` check of `release-1.1` found its figures within their bounds.
 
 ## Closed and open
 
 Closed: the specification, reference model, full-size RTL at `TRACKED_BEAMS` =
-3 and its freeze, the self-checking bench with coverage and mutants,
+3 and its freeze, the self-checking testbench with coverage and mutants,
 constraints for both modes, synthesis, floorplan with the fixed outline, power
 grid, scan insertion, placement with the bus registers at their edges, clock
 tree within the fanout limit, global and detailed route, the post-route ECO
-stage (Vt swaps on extracted parasitics, buffers, a second route, and a last
-swap session on the second route's extraction), setup, hold and slew at
-every corner, port registers and clock-pin slew, IR drop, fill and GDS, the
-hand-off views with their read-back, and the own checks (reset and scan
-simulations, bus latency on a netlist, per-bank loop report, design report,
-hold buffer report), each seen to fail once on a bad input.
+stage, setup, hold and slew at every corner, port registers and clock-pin
+slew, IR drop, filler cells and GDS, and the hand-off views with their
+read-back. The project's checks (reset and scan simulations, bus latency on
+a netlist, per-bank loop report, design report, hold buffer report) were each
+seen to fail once on a bad input (`runs/verification.rst`).
 
 Open, and weaknesses:
 
-- Hold at FF is met by +0.7 ps on one scan hop
+- Hold at FF is met by only +0.7 ps on one scan hop
   (`u_product/gen_unit[1].ai[4]` to `u_select/g_hop_layer[1].port_q[2]`),
-  under the ECO's own 3 ps margin: the last swap session's one swap took it
-  from -1.9 ps, and the session has no other move for it. A chip that reads the block flat with its own OCV should look at
-  this path first.
+  under the ECO's own 3 ps margin. The last swap session's one swap took it
+  from -1.9 ps, and the session has no other move for it. A chip that reads
+  the block flat with its own OCV should look at this path first.
 - The ECO's move of a tree buffer to its sinks is judged only after the
-  second route: the placement estimate gave its sinks 7 ps of earlier clock
-  at TT, and the route gave about 15 ps at FF, which made the hold miss that
-  the last swap session then mended.
+  second route. The placement estimate gave its sinks 7 ps of earlier clock
+  at TT, and the route gave about 15 ps at FF, which caused the hold miss
+  that the last swap session then repaired.
 - Any ECO that adds or moves a cell routes the whole block again (87
-  minutes at 14 threads on `release-1.1`): a route of the changed nets
+  minutes at 14 threads on `release-1.1`). A route of the changed nets
   alone stopped on DRT-1231 (`runs/closure-1.rst`).
 - The tree stage (`flow/cts.tcl`) still takes its port registers from timed
-  paths (881 registers), which miss the bus pipeline's second stage; only
+  paths (881 registers), which miss the bus pipeline's second stage. Only
   the ECO's swap session uses the ports' fan-in and fan-out (1,294).
-- About 4,300 hold buffers (3,735 at the tree, 609 at global route) come
-  from the tree's shape: the clock gates and the ungated flops hang on
-  separate trees from the clock port, so those paths get no CRPR (`make
-  hold-report` on `route-7`). A common trunk has not been tried.
-- The release run was stopped and started again twice, and its checkout
-  moved three times, as the ECO stage and the GDS rule changed
-  (`runs/release-1.1.rst`); the stages before the ECO ran once.
-- Three mutants survive; the white-box checks of `tb/sca_checks.sv` catch
+- `release-1.1` carries 4,345 hold buffers (3,735 from the tree stage and
+  609 from global route). On `route-6`, `make hold-report` traced about two
+  thirds of them to launch and capture on separate trees. The tree builder
+  hangs the clock gates and the ungated flops on separate trees from the
+  clock port, so those paths get no CRPR. A common trunk has not been tried.
+- Three mutants survive. The white-box checks of `tb/sca_checks.sv` catch
   them on the RTL, but the mutant runs cannot see bound checks
   (`runs/verification.rst`).
 - The bus latency simulation with SS delays annotates the bus cone only,
-  since Icarus did not finish a whole-chip SDF in two hours; hold-side
+  because Icarus did not finish a whole-chip SDF in two hours. Hold-side
   delays are not simulated.
 - The macro clock lead reaches 54.1 ps at SS at covariance bank 1 on
-  `release-1.1`, against its aim of about 40 ps; the design report shows it
-  and judges it not.
+  `release-1.1`, against its aim of about 40 ps. The design report shows it
+  and does not judge it.
 
 ## Tools
 
@@ -138,10 +142,10 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
     make route       # detailed route (ROUTE_CORES threads)
     make eco         # Vt swaps and repair on extracted parasitics; route again if a cell moved
     make eco-last    # Vt swaps once more on the extraction of the ECO's route
-    make final gds   # fill, final database and DEF, GDS
+    make final gds   # filler cells, final database and DEF, GDS
     make views       # LEF, netlist, SDC, Liberty at SS, TT and FF, SPEF, GDS
     make views-check # reads every view back with its tool
-    make signoff     # the layout to GDS, then signoff run and the own checks
+    make signoff     # the layout to GDS, then signoff run and the project's checks
     make loops       # per-bank loop slack at SS on the final layout
     make design-report  # utilization, SLVT share, insertion, port and macro clocks
     make hold-report # where the hold buffers sit and why
