@@ -436,3 +436,30 @@ Runs
      - n/a
      - 16 of 16 bench items, 99.32% of lines, 98.88% of branches, mutants 27 of 30 and 20 of 20
      - verification
+   * - hold-bad (release-1.1b databases)
+     - make hold-report on two bad inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - fails on a placed database and on a cut hold buffer, passes on the tree database
+     - verification
+   * - release-1.1b
+     - make signoff from a clean checkout of c9f9fe7 on a new machine, stopped in the ECO route
+     - -3.6 at SS before the ECO, +11.3 after its swaps
+     - -3.6 before the ECO
+     - +3.1 at FF after the ECO repair session
+     - 0
+     - 0 router violations in the detailed route
+     - figures of release-1.1 through the ECO sessions; no verdict
+     - release-1.1b
+   * - cts-6 (release-1.1b placement)
+     - tree with leaf buffers moved to their sinks, global route
+     - +10.2 at global route
+     - 0.0
+     - +7.0 at FF at global route
+     - 0
+     - not routed
+     - worst clock-pin slew at TT 59.0 ps on the estimate, against 83.6
+     - cts-6

@@ -1,0 +1,74 @@
+Leaf buffers at their sinks in the tree stage
+=============================================
+
+On ``release-1.0`` and ``release-1.1`` the clock pins of ``u_product``'s
+operand registers came out of the detailed route over the 60 ps slew limit
+at TT, and the ECO had to swap their driver and move one leaf buffer of
+``u_product/operand_clk`` 60.9 um to its sinks. The cause is in the tree. The
+H-tree of that gated clock leaves its leaf buffers (BUFx24) at the branch
+points, while the sinks of each lie elsewhere. On the tree database of
+``release-1.1b`` (``6_cts.odb``), 13 leaf buffers with two or more sinks
+stand more than 25 um from the median of their sinks, eight of them on
+``operand_clk`` (28.7 to 61.1 um), the others on ``u_select``'s capture and
+group-layer clocks and on ``u_merge``'s output clock.
+
+Run ``cts-6`` took the placed database of ``release-1.1b`` through the tree
+stage and global route with ``flow/cts.tcl`` changed in two places, in a
+scratch folder at 4 threads beside the detailed route of ``release-1.1b``:
+
+- right after ``clock_tree_synthesis``, every tree buffer that stands more
+  than 25 um (half the clusters' 50 um diameter) from the median of its
+  non-buffer sinks moves to that median, before the legalization of the tree
+- the port registers come from the ports' fan-in and fan-out
+  (``get_fanout`` and ``get_fanin``), as in the ECO's swap session, in place
+  of timed paths
+
+.. code-block:: text
+
+   cts: leaf buffer clkbuf_4_3__f_u_product\/operand_clk moved 63.4 um to its sinks
+   cts: leaf buffer clkbuf_4_2__f_u_product\/operand_clk moved 57.2 um to its sinks
+   ...
+   cts: 12 leaf buffers moved to their sinks
+
+The worst clock-pin slew below is read at TT on the placement estimate, with
+clock wires on M5, for both databases in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release-1.1b``
+     - ``cts-6``
+   * - worst register clock-pin slew at TT, tree database
+     - 83.6 ps (``u_product/gen_unit[2].bi[1]``)
+     - 59.0 ps (``u_product/operand_bk_q[35]``)
+   * - register clock pins over 50 ps at TT
+     - 27 of 13,741
+     - 3 of 13,741
+   * - hold buffers, tree and global route
+     - 3,735 and 609
+     - 3,733 and 611
+   * - port registers of ``clk`` at SS after the tree (late arrival)
+     - 881 registers, -27.1 to +62.1 ps
+     - 1,294 registers, -27.2 to +62.1 ps
+   * - setup at SS and hold at FF after global route and repair (estimate)
+     - +15.5 ps, +7.0 ps
+     - +10.2 ps, +7.0 ps
+   * - global route
+     - 0 overflow, 820,434 um
+     - 0 overflow, 820,345 um
+
+The move takes the slew at the operand registers under the limit before
+routing, and it costs no hold buffers. The fuller port list changes little
+at the tree. The tree stage only delays early registers, and it delays the
+same 20 registers as before (one of them by two buffers instead of one),
+because the registers that the list adds stand inside the early side of the
+window. The late side, where the bus pipeline's second stage lies, is left
+as built in both runs. The setup after global route is 5.3 ps lower, on a
+path into ``u_merge/forgotten[317]``, which this run did not trace further.
+
+Not known from this run: the slew and arrivals after the detailed route and
+extraction, and whether the ECO then needs no cell. On ``release-1.1`` the
+ECO also added cells for hold at FF and for one slew pin, so it would route
+the block again in any case. Neither change is in the flow yet. They wait for
+a full run from the tree stage to sign-off.

@@ -45,7 +45,12 @@ at SS), on clock-pin slew at TT (63.3 ps) and on the record comparison.
 Release 1.1 has the same RTL, constraints and flow up to the detailed route,
 and closes both classes in the ECO stage.
 
-RELEASE_1_1B
+Run `release-1.1b` built release 1.1 again with `make signoff` from a clean
+checkout on a new, slower machine, without restarts (`runs/release-1.1b.rst`).
+Every stage through the ECO's swap and repair sessions gave the figures of
+`release-1.1`. The run was stopped in the ECO route, because the whole run
+would take about nine hours on that machine, so it gives no
+verdict.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
@@ -102,6 +107,13 @@ Open, and weaknesses:
   under the ECO's own 3 ps margin. The last swap session's one swap took it
   from -1.9 ps, and the session has no other move for it. A chip that reads
   the block flat with its own OCV should look at this path first.
+- The tree stage leaves leaf buffers of gated clocks up to 61 um from
+  their sinks, so the operand registers of `u_product` reach the detailed
+  route with clock-pin slew over 60 ps at TT, and the ECO repairs them.
+  Moving those buffers to their sinks in the tree stage took the worst
+  clock-pin slew on the estimate from 83.6 to 59.0 ps (`cts-6`,
+  `runs/cts-6.rst`), but the change has not had a full run and is not in
+  the flow.
 - The ECO's move of a tree buffer to its sinks is judged only after the
   second route. The placement estimate gave its sinks 7 ps of earlier clock
   at TT, and the route gave about 15 ps at FF, which caused the hold miss
@@ -111,12 +123,19 @@ Open, and weaknesses:
   alone stopped on DRT-1231 (`runs/closure-1.rst`).
 - The tree stage (`flow/cts.tcl`) still takes its port registers from timed
   paths (881 registers), which miss the bus pipeline's second stage. Only
-  the ECO's swap session uses the ports' fan-in and fan-out (1,294).
+  the ECO's swap session uses the ports' fan-in and fan-out (1,294). In
+  `cts-6` the fuller list delayed the same 20 early registers, because the
+  tree stage leaves late ones as built, so the late bus registers are
+  balanced only by the ECO's swaps.
 - `release-1.1` carries 4,345 hold buffers (3,735 from the tree stage and
   609 from global route). On `route-6`, `make hold-report` traced about two
   thirds of them to launch and capture on separate trees. The tree builder
   hangs the clock gates and the ungated flops on separate trees from the
   clock port, so those paths get no CRPR. A common trunk has not been tried.
+- A whole `make signoff` took about four and a half hours on the machine of
+  `release-1.1`, most of it in the two detailed routes. On the machine of
+  `release-1.1b` the stages took 1.5 to 2.0 times as long, which puts the
+  whole run near nine hours (an estimate from the stage times).
 - Three mutants survive. The white-box checks of `tb/sca_checks.sv` catch
   them on the RTL, but the mutant runs cannot see bound checks
   (`runs/verification.rst`).
