@@ -72,3 +72,39 @@ extraction, and whether the ECO then needs no cell. On ``release-1.1`` the
 ECO also added cells for hold at FF and for one slew pin, so it would route
 the block again in any case. Neither change is in the flow yet. They wait for
 a full run from the tree stage to sign-off.
+
+One tree for gated and ungated sinks
+------------------------------------
+
+The tree builder treats the 128 clock gates like macros. It builds one tree
+for them and another for the 3,793 ungated flops, and the two part at the
+clock port, so paths between them get no CRPR (``hold-report-6``,
+``runs/closure-1.rst``). Run ``trunk-1`` built the tree alone on the placed
+database of ``release-1.1b`` twice, with the stage's settings and with
+``-no_insertion_delay`` added, and timed hold on the placement estimate
+before the macro taps, the port balance and any repair (2 threads each).
+
+.. code-block:: text
+
+   default:             Clock net "clk" for macros has 128 sinks.
+                        Clock net "clk_regs" for registers has 3793 sinks.
+   -no_insertion_delay: Clock net "clk" has 3921 sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stage settings
+     - with ``-no_insertion_delay``
+   * - hold WNS and TNS at FF
+     - -70.5 ps, -30,709.8 ps
+     - -121.4 ps, -120,195.6 ps
+   * - hold WNS and TNS at SS
+     - -81.4 ps, -33,693.6 ps
+     - -179.0 ps, -134,120.0 ps
+
+With one tree, the builder no longer allows for the delay of each gate and
+its own subtree, so the gated flops come late against the ungated ones, and
+hold misses grow fourfold. A common trunk has to keep that balance, for
+example by building the two trees below a shared trunk of placed buffers, which
+has not been tried.

@@ -463,3 +463,12 @@ Runs
      - not routed
      - worst clock-pin slew at TT 59.0 ps on the estimate, against 83.6
      - cts-6
+   * - trunk-1 (release-1.1b placement)
+     - tree alone, with and without -no_insertion_delay, no repair
+     - n/a
+     - n/a
+     - -70.5 against -121.4 at FF before repair
+     - n/a
+     - not routed
+     - one tree for all 3,921 sinks quadruples the hold TNS
+     - cts-6

@@ -36,21 +36,22 @@ The release run did not go through in one start. It began on 0b16020, and
 the checkout moved to 7550e19 (ECO scripts only) during global route while
 make went on. After a hold miss at FF, make was started again on 60969e9,
 and after a GDS that make had not written again (LVS and DRC failed on it),
-on 6b7431e, both in the same folder. The stages before the ECO ran once. The verdict comes from
-the last start, on commit 6b7431e, which carries the tag `v1.1`.
+on 6b7431e, both in the same folder. The stages before the ECO ran once. The
+verdict comes from the last start, on commit 6b7431e, the release 1.1
+commit.
 
-Release 1.0 (`runs/release-1.0.rst`, commit 46f8367, tag `v1.0`) is not
+Release 1.0 (`runs/release-1.0.rst`, commit 46f8367) is not
 signed off. It ended in SIGNOFF FAIL on the port registers of `clk` (45.4 ps
 at SS), on clock-pin slew at TT (63.3 ps) and on the record comparison.
 Release 1.1 has the same RTL, constraints and flow up to the detailed route,
 and closes both classes in the ECO stage.
 
 Run `release-1.1b` built release 1.1 again with `make signoff` from a clean
-checkout on a new, slower machine, without restarts (`runs/release-1.1b.rst`).
-Every stage through the ECO's swap and repair sessions gave the figures of
-`release-1.1`. The run was stopped in the ECO route, because the whole run
-would take about nine hours on that machine, so it gives no
-verdict.
+checkout on a new, slower machine, without restarts
+(`runs/release-1.1b.rst`). Every stage through the ECO's swap and repair
+sessions gave the figures of `release-1.1`. The run was stopped in the ECO
+route, because the whole run would take about nine hours on that machine, so
+it gives no verdict.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
@@ -131,7 +132,9 @@ Open, and weaknesses:
   609 from global route). On `route-6`, `make hold-report` traced about two
   thirds of them to launch and capture on separate trees. The tree builder
   hangs the clock gates and the ungated flops on separate trees from the
-  clock port, so those paths get no CRPR. A common trunk has not been tried.
+  clock port, so those paths get no CRPR. One tree for all sinks
+  (`-no_insertion_delay`, `trunk-1` in `runs/cts-6.rst`) quadrupled the hold
+  misses before repair, and a balanced common trunk has not been tried.
 - A whole `make signoff` took about four and a half hours on the machine of
   `release-1.1`, most of it in the two detailed routes. On the machine of
   `release-1.1b` the stages took 1.5 to 2.0 times as long, which puts the
