@@ -49,8 +49,8 @@ Stages
      - 351.29 s, 95,143 cells
      - 597.54 s, 95,143 cells
    * - ECO route
-     - 5,224.18 s, 0 violations
-     - stopped (below)
+     - 5,224.18 s, 0 violations (20,980 after the first pass)
+     - 20,980 violations after the first pass (2,885 s), then stopped
 
 The ECO's report (``reports/7_eco.txt``) of this run holds the lines that
 ``runs/release-1.1.rst`` gives for the ECO, with the same figures:
@@ -77,16 +77,19 @@ figures through the ECO sessions.
 What was not run
 ----------------
 
-The ECO route was still in its first passes when this record was written,
-so its result is not known from this run.
+The ECO route destroyed the wires of 89,798 nets and took 89,812 nets from
+their guides, the count of ``release-1.1``. Its first pass took 48 minutes and
+left 20,980 violations, the count of the first pass in ``release-1.1``. make
+was stopped at 18:50:53 UTC in the second pass, 4 hours 44 minutes after the
+start, so the result of the ECO route is not known from this run.
 
 The last swap session, the final stage, the GDS, ``signoff run`` and the
 project's checks did not run. On this machine the stages above took 1.5 to
 2.0 times as long as in ``release-1.1``. The stages of ``release-1.1`` with
 its ``signoff run``, project checks and views took about 16,450 s, so a
-whole ``make signoff`` would take about nine hours here (an
-estimate, with the ECO route and the later stages at twice their time). A release run on such a machine must
-be given that time with nothing else on it.
+whole ``make signoff`` would take about nine hours here (an estimate, with
+the ECO route and the later stages at twice their time). A release run on
+such a machine needs that time with nothing else on it.
 
 The project's checks that need no layout ran beside this run on the same
 machine: the RTL checks of sign-off (``function-5``, ``runs/verification.rst``)

@@ -446,7 +446,7 @@ Runs
      - fails on a placed database and on a cut hold buffer, passes on the tree database
      - verification
    * - release-1.1b
-     - make signoff from a clean checkout of c9f9fe7 on a new machine, stopped in the ECO route
+     - make signoff from a clean checkout of c9f9fe7 on a new machine, stopped in the ECO route after its first pass (20,980 violations, as in release-1.1)
      - -3.6 at SS before the ECO, +11.3 after its swaps
      - -3.6 before the ECO
      - +3.1 at FF after the ECO repair session
