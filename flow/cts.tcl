@@ -36,6 +36,41 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 20 -sink_clus
   -repair_clock_nets \
   -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
+
+# LEAF BUFFERS AT THEIR SINKS
+# The H-tree leaves some leaf buffers of a gated clock at its branch points,
+# up to 61 um from the sinks they drive, whose clock pins then see the slew
+# of the whole leaf wire. Such a buffer moves to the median of its sinks
+# (runs/cts-6.rst: the worst clock-pin slew at TT on the estimate fell from
+# 83.6 to 59.0 ps), so that the ECO after routing has no tree buffer to move.
+set leaf_reach 25.0
+set units [ord::dbu_to_microns 1]
+set leaf_moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} continue
+  set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  lassign [$inst getLocation] x y
+  set distance [expr {$units * (abs($x - $median_x) + abs($y - $median_y))}]
+  if {$distance > $leaf_reach} {
+    $inst setLocation $median_x $median_y
+    puts [format "cts: leaf buffer %s moved %.1f um to its sinks" [$inst getName] $distance]
+    incr leaf_moved
+  }
+}
+puts "cts: $leaf_moved leaf buffers moved to their sinks"
 estimate_parasitics -placement
 
 # REGISTERS ON PORT PATHS
