@@ -136,7 +136,8 @@ route: $(FLOW)/7_route.odb
 # Repair on extracted parasitics: Vt swaps first (flow/eco_swap.tcl), which
 # keep every wire, then Vt swaps, buffers and sizing where a check still fails
 # (flow/eco.tcl), then, where a cell changed its footprint or place, a
-# detailed route of every net from its guide (flow/eco_route.sh). The margins
+# detailed route of the nets on the changed cells, which keeps every other
+# wire (flow/eco_route.sh). The margins
 # cover the change that the new wires bring; the clock margin is under
 # sign-off's 60 ps clock-pin slew at TT.
 ECO_SETUP_MARGIN ?= 3
@@ -152,7 +153,7 @@ SETTINGS_eco = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_MARGIN) $
 $(FLOW)/7_route.spef: $(call hash,$(FLOW)/stage.env $(FLOW)/7_route.odb flow/extract.tcl)
 	$(STAGE_ENV) EXTRACT_DB=$(FLOW)/7_route.odb EXTRACT_SPEF=$@ $(call OPENROAD,7_extract) flow/extract.tcl
 
-$(FLOW)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_route.odb $(FLOW)/7_route.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
+$(FLOW)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_route.odb $(FLOW)/7_route.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
   $(HASHES)/eco.settings
 	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) ECO_INPUT=7_route.odb ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) \
@@ -166,30 +167,35 @@ $(FLOW)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_rou
 
 eco: $(FLOW)/7_eco.odb
 
-# LAST SWAPS
+# LAST ROUND
 # The second route moves what the ECO's sessions judged on the first route's
 # parasitics: on release 1.1, the tree buffer that the repair session moved
 # took its sinks' clock 15 ps earlier at FF and left one scan path 1.9 ps
-# short of hold. The swap session therefore runs once more on the ECO's
-# routed database with its own extraction. Vt swaps keep every wire, so the
-# extraction stays exact and no route follows. The session reads its
-# database and parasitics by fixed names in its folder, which here is a
-# folder of its own.
+# short of hold. The ECO therefore runs once more on its own routed database
+# with its own extraction: the swap session, then the repair session where a
+# check is still under its margin, and the route of the nets that it changed.
+# The sessions read their database and parasitics by fixed names in their
+# folder, which here is a folder of its own.
 $(FLOW)/7_eco.spef: $(call hash,$(FLOW)/stage.env $(FLOW)/7_eco.odb flow/extract.tcl)
 	$(STAGE_ENV) EXTRACT_DB=$(FLOW)/7_eco.odb EXTRACT_SPEF=$@ $(call OPENROAD,7_eco_extract) flow/extract.tcl
 
-$(FLOW)/7_eco_last.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_eco.odb $(FLOW)/7_eco.spef flow/eco_load.tcl flow/eco_swap.tcl flow/corners.tcl flow/sca_func.sdc) \
+ECO_LAST_ENV = $(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) FLOW_DIR=$(FLOW)/eco_last \
+  ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN)
+
+$(FLOW)/7_eco_last.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_eco.odb $(FLOW)/7_eco.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
   $(HASHES)/eco.settings
-	rm -rf $(FLOW)/eco_last && mkdir -p $(FLOW)/eco_last/reports
-	ln -s ../7_eco.odb $(FLOW)/eco_last/7_eco.odb
+	rm -rf $(FLOW)/eco_last && mkdir -p $(FLOW)/eco_last/reports $(FLOW)/eco_last/logs
+	ln -s ../7_eco.odb $(FLOW)/eco_last/7_eco_input.odb
 	ln -s ../7_eco.spef $(FLOW)/eco_last/7_route.spef
-	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) FLOW_DIR=$(FLOW)/eco_last ECO_INPUT=7_eco.odb \
-	  ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
-	  /usr/bin/time -f '7_eco_last %e s' -a -o $(FLOW)/times.txt \
+	$(ECO_LAST_ENV) ECO_INPUT=7_eco_input.odb /usr/bin/time -f '7_eco_last_swap %e s' -a -o $(FLOW)/times.txt \
 	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW)/logs/7_eco_last.log flow/eco_swap.tcl
+	$(ECO_LAST_ENV) ECO_INPUT=7_eco_swap.odb /usr/bin/time -f '7_eco_last_repair %e s' -a -o $(FLOW)/times.txt \
+	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW)/logs/7_eco_last_repair.log flow/eco.tcl
+	$(ECO_LAST_ENV) /usr/bin/time -f '7_eco_last_route %e s' -a -o $(FLOW)/times.txt \
+	  bash flow/eco_route.sh
 	cp $(FLOW)/eco_last/reports/7_eco.txt $(FLOW)/reports/7_eco_last.txt
-	mv $(FLOW)/eco_last/7_eco_swap.odb $@
+	mv $(FLOW)/eco_last/7_eco.odb $@
 
 eco-last: $(FLOW)/7_eco_last.odb
 

@@ -209,7 +209,7 @@ proc write_summary {summary} {
 
 # WIRES OF THE CHANGED NETS
 # They lose their wires, and the incremental global route gives them new
-# guides; flow/eco_route.sh then routes every net from its guide.
+# guides; flow/eco_route.sh then routes them and keeps every other wire.
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -4,19 +4,64 @@
 # it where the ECO changed no cell's footprint or place (Vt swaps alone keep
 # every wire).
 #
-# The route takes every signal net again from its guide, as the route stage
-# does; the changed nets have new guides from flow/eco.tcl. A route of the changed nets alone was
-# tried on route-6 and route-7 (eco-7): each pass of the router swept the
-# whole block (about 18 minutes at 14 threads, however few nets), the
-# violations fell slowly (2,900, 832, 807), and the router stopped in its
-# third pass on a pin of a net that no change touched but that it had ripped
-# up, which had no access point (DRT-1231).
+# The route takes the changed nets alone and keeps every other wire
+# (flow/eco_route.tcl says how). Where an attempt stops on a pin without
+# access point (DRT-1231), the next one routes that pin's net again too; each
+# attempt starts from the same database, so a run repeats. After three such
+# attempts, or where an attempt ends with violations, a last attempt routes
+# every signal net again from its guide, as the route stage does, and the
+# report says so. After a route of the changed nets, flow/compare_wires.py
+# counts the nets whose wiring the router changed, from the DEF written
+# before and after it.
 set -euo pipefail
 : "${FLOW_DIR:?}" "${NUM_CORES:?}"
+report=$FLOW_DIR/reports/7_eco.txt
 
 if [ "$(cat "$FLOW_DIR/7_eco_nets.txt")" = 0 ]; then
-  echo "eco route: no net to route" | tee -a "$FLOW_DIR/reports/7_eco.txt"
+  echo "eco route: no net to route" | tee -a "$report"
   cp "$FLOW_DIR/7_eco_placed.odb" "$FLOW_DIR/7_eco.odb"
   exit 0
 fi
-openroad -exit -no_init -threads "$NUM_CORES" -log "$FLOW_DIR/logs/7_eco_route.log" flow/eco_route.tcl
+
+pins=""
+attempt=1
+all=0
+while true; do
+  log=$FLOW_DIR/logs/7_eco_route_$attempt.log
+  out=$FLOW_DIR/logs/7_eco_route_$attempt.out
+  echo "eco route: attempt $attempt (every net: $all, pins of earlier attempts: $(echo $pins | wc -w))"
+  start=$(date +%s)
+  if ECO_ROUTE_ATTEMPT=$attempt ECO_ROUTE_ALL=$all ECO_ROUTE_PINS="$pins" \
+      openroad -exit -no_init -threads "$NUM_CORES" -log "$log" flow/eco_route.tcl >"$out" 2>&1; then
+    echo "eco route: attempt $attempt took $(( $(date +%s) - start )) s" | tee -a "$report"
+    break
+  fi
+  echo "eco route: attempt $attempt failed after $(( $(date +%s) - start )) s" | tee -a "$report"
+  if [ "$all" = 1 ]; then
+    echo "eco route: the route of every net failed too (see $log)" >&2
+    exit 1
+  fi
+  # The router's error can reach its standard output and not the log.
+  new=$(cat "$log" "$out" | sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' | sort -u)
+  if grep -q 'eco route: [0-9]* routing violations' "$log" "$out"; then
+    echo "eco route: attempt $attempt ended with violations; the next routes every net" | tee -a "$report"
+    all=1
+  elif [ -n "$new" ]; then
+    echo "eco route: attempt $attempt stopped on pins without access point: $(echo $new)" | tee -a "$report"
+    pins="$pins $new"
+    if [ "$attempt" -ge 3 ]; then
+      echo "eco route: three attempts stopped; the next routes every net" | tee -a "$report"
+      all=1
+    fi
+  else
+    echo "eco route: attempt $attempt failed for another reason (see $log)" >&2
+    exit 1
+  fi
+  attempt=$((attempt + 1))
+done
+
+if [ "$all" = 0 ]; then
+  python3 flow/compare_wires.py "$FLOW_DIR/7_eco_route_before.def" "$FLOW_DIR/7_eco_route_after.def" \
+    --list "$FLOW_DIR/reports/7_eco_route_nets.txt" | tee -a "$report"
+fi
+rm -f "$FLOW_DIR/7_eco_route_before.def" "$FLOW_DIR/7_eco_route_after.def"
