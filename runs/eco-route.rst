@@ -1,0 +1,177 @@
+ECO route of the changed nets alone
+===================================
+
+Up to release 1.1 the ECO stage routed the whole block again whenever it
+added or moved a cell: on ``release-1.1`` it destroyed every wire and routed
+89,812 nets from their guides for 6 added cells and 1 moved buffer (5,224 s
+at 14 threads), and the layout that came out was no longer the one that the
+ECO had analysed. ``flow/eco_route.tcl`` now routes only the nets on the
+changed cells and keeps every other wire. This record gives what the router
+needs for that, the causes that the earlier tries hit, and the first run on
+the block.
+
+What the router needs
+---------------------
+
+Three probes on the flow's own small example design (``gcd`` of
+OpenROAD-flow-scripts on the same platform, 441 nets, routed by the stock
+flow, run ``eco-route-0``) showed the router's behaviour on a routed
+database, each with three buffers added by ``insert_buffer``, one cell moved
+by 2 um, legalization, ``dbWire_destroy`` on the nets of those cells and an
+incremental global route around the change. Each net's wiring was compared
+between the DEF before and after the route (``flow/compare_wires.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - guides given to the router
+     - track assignment
+     - result
+   * - every net's (the routed database keeps the global route's guides)
+     - 1,472 and 922 wires, every net
+     - 0 violations; the router routed every net again
+   * - only the nets without wires
+     - 199 and 132 wires
+     - violations stuck at 4, then 19, then 39 on M1, on ``clknet_0_clk``
+       against its own buffers' pins, until the run was stopped
+   * - as above, with the non-default rule of the routed nets set aside
+     - 199 and 132 wires
+     - 0 violations after three passes; 395 nets kept their wiring exactly
+
+The router takes every net that has guides as a net to route, whether it has
+wires or not, and runs track assignment over the whole of it. A net without
+guides keeps its wires. The stuck violations are not made by the change:
+read back into the router with no change at all and only one net guided,
+the routed database shows the same four M1 spacing violations, all on the
+clock tree's root net, whose non-default rule (``CTS_NDR_0``, double
+spacing) the router applies to the vias on its cells' pins. The route that
+drew those vias had not counted them, and the router cannot mend them on a
+net that it may not route. With the rule set aside on the routed nets, the
+database reads back clean.
+
+So the route stage of the ECO now:
+
+- clears the guides of every net that has wires, keeps its wires, and gives
+  the guides back after the route, so that the database still holds the
+  global route of every net;
+- sets aside the non-default rule of those nets for the route and gives it
+  back before the database is written (their segments then carry the mark
+  TAPER, at the same coordinates);
+- routes the nets without wires, which ``flow/eco.tcl`` has given new guides;
+- where the router stops on a pin without access point (DRT-1231), starts
+  again from the same database with that pin's net routed again too (at most
+  three times), and where that fails or violations are left, routes every net
+  from its guide as the route stage does, and says so in the report;
+- writes the DEF before and after the route and counts, per net, the wiring
+  kept, changed and routed (``reports/7_eco_route_nets.txt``).
+
+The earlier tries, as read now:
+
+- ``eco-1`` (``route-6``) and ``eco-7`` (``route-7``) cleared the guides of
+  the untouched nets but kept their non-default rules. The clock tree's root
+  nets then showed violations everywhere, the router ripped up nets beside
+  them, and a ripped-up net without guides has no pin access in the router
+  (DRT-1231). The passes kept sweeping the block with thousands of
+  violations (2,900, 1,728 and 807 on ``eco-7``).
+- ``eco-7b`` kept every guide, so track assignment took every net (441,555
+  vertical wires), a full route.
+- ``layout-4``'s trial gave guides to all nets with their wires kept, and the
+  router routed every net again over its old wires.
+
+Run eco-route-1
+---------------
+
+``eco-route-1`` ran the new ``flow/eco_route.sh`` (8 threads) on the ECO
+database of ``release-1.1b`` (``7_eco_placed.odb``): the ECO's own change of 6
+added cells (five buffers from slew repair, four of them on register-file
+write data, and one hold buffer) and the tree buffer ``clkbuf_4_3__f_u_product/operand_clk`` moved
+60.9 um, which leave 14 nets without wires. The run of ``release-1.1b``
+itself had routed every net again at that point.
+
+.. code-block:: text
+
+   eco route: attempt 1: 14 nets to route from their guides, 89798 routed nets kept, 269 of them with their non-default rule set aside
+   eco route: attempt 1 failed after 1122 s
+   eco route: attempt 1 stopped on pins without access point: u_cov_bank\[1\].u_bank/rd_data_valid$_SDFF_PP0_/SI
+   eco route: attempt 2: 15 nets to route from their guides, 89797 routed nets kept, 269 of them with their non-default rule set aside
+   eco route: attempt 2: 15 nets routed, 0 violations left
+   eco route: attempt 2 took 2818 s
+
+The first attempt stopped in the router's first pass on the scan input of a
+flop in ``u_cov_bank[1]``, 58 um below the moved buffer. Its net
+(``net3400``, 21 pins) had wires and no guides, and none of the 14 nets' guides
+reach the box of its guides, so the router ripped it up for a cause of its
+own that this run did not trace (the router writes no report of its first
+pass), and found no access point on it. The second attempt routed that net
+too and ended clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eco-route-1`` (8 threads)
+     - ``release-1.1`` (full ECO route, 14 threads)
+   * - nets routed
+     - 15 (the ECO's 14 and ``net3400``)
+     - 89,812
+   * - router passes
+     - 129 violations after the first, 0 after the second
+     - 20,980 after the first, then four more
+   * - time
+     - 2,818 s for the clean attempt (pin access 566 s, first pass 1,259 s,
+       second 959 s), 3,950 s with the failed one
+     - 5,224 s
+   * - peak memory
+     - 29.6 GB
+     - not recorded
+
+The comparison of the DEF of ``7_eco_placed.odb`` (the ECO's database, with
+the wires of the 14 changed nets destroyed) with that of the routed database
+gives:
+
+.. code-block:: text
+
+   eco route: 91557 nets before, 14 routed by the ECO route, 89797 kept with equal wiring, 1 wired before and changed, 0 gone
+
+The one changed net is ``net3400``, routed again by the second attempt. Every
+other net that had wires before the route has the same layers, coordinates
+and vias after it, the 269 root nets of the tree included.
+
+Each pass of the router still sweeps the whole block: pin access for all
+instances (9.4 minutes at 8 threads) and a first pass of 21 minutes, against
+35 minutes for the first pass of the full route at 14 threads. The cost of
+the route is therefore about that of two passes of a full route, however few
+nets change, and a retry on DRT-1231 costs a whole attempt again. What the
+router needs to give a ripped-up net without guides its pin access has not
+been found: the probes on the example design give every pin a preferred
+access point whether its net has guides or not.
+
+The last ECO round on eco-route-1
+---------------------------------
+
+``eco-route-1-last`` extracted the routed database of ``eco-route-1``
+(83.5 s) and ran the last round of commit 9d73631 on it, the swap session
+(559.6 s) and the repair session (704.2 s), at 4 threads, without the route
+that would follow, since the router's memory was taken by another run.
+
+.. code-block:: text
+
+   eco before: fast    setup  161.8 ps, hold   -2.4 ps
+   eco: worst register clock-pin slew 44.9 ps
+   eco: 2 endpoints under the 3 ps hold margin (shortfall 5.7 ps), 2 clock drivers tried in SLVT, 1 kept; 2 endpoints left (shortfall 3.0 ps)
+   eco after the swaps: fast    setup  161.8 ps, hold    0.2 ps
+   eco after repair: slow    setup   11.3 ps, hold   13.3 ps
+   eco after repair: typical setup  139.2 ps, hold    9.1 ps
+   eco after repair: fast    setup  161.8 ps, hold    3.2 ps
+   eco: 0 Vt swaps, 0 cells resized or moved, 2 cells added, 4 nets on them
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+
+The route of the changed nets leaves the same hold miss at FF as the full
+route of ``release-1.1`` did (-2.4 ps here, -1.9 ps there), on the same
+endpoint, ``u_select/g_hop_layer[1].port_q[2]/SI``, whose launching flop
+``u_product/gen_unit[1].ai[4]`` hangs on the tree buffer that the ECO moved.
+This points to the moved buffer, whose new wires the ECO had judged on the
+estimate, and not to the route of the rest of the block. The
+swaps reach +0.2 ps, as on ``release-1.1`` (+0.7 ps). The repair session of
+the last round adds two hold buffers and reaches +3.2 ps at FF on its own
+timing; its route of 4 nets has not run on this database.
