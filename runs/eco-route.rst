@@ -18,8 +18,12 @@ OpenROAD-flow-scripts on the same platform, 441 nets, routed by the stock
 flow, run ``eco-route-0``) showed the router's behaviour on a routed
 database, each with three buffers added by ``insert_buffer``, one cell moved
 by 2 um, legalization, ``dbWire_destroy`` on the nets of those cells and an
-incremental global route around the change. Each net's wiring was compared
-between the DEF before and after the route (``flow/compare_wires.py``).
+incremental global route around the change. The incremental global route
+destroyed the wires of 26 more nets, which the probes did not trace (the
+probes did not lock the unchanged cells for legalization, as
+``flow/eco.tcl`` does), so 34 nets had lost their wires and 3 new nets had
+none. Each net's wiring was compared between the DEF before and after the
+route, as ``flow/compare_wires.py`` now does.
 
 .. list-table::
    :header-rows: 1
@@ -29,14 +33,16 @@ between the DEF before and after the route (``flow/compare_wires.py``).
      - result
    * - every net's (the routed database keeps the global route's guides)
      - 1,472 and 922 wires, every net
-     - 0 violations; the router routed every net again
+     - 0 violations; the router routed every net again, and 40 nets came
+       out with other wiring than before, 6 more than had lost their wires
    * - only the nets without wires
      - 199 and 132 wires
      - violations stuck at 4, then 19, then 39 on M1, on ``clknet_0_clk``
        against its own buffers' pins, until the run was stopped
    * - as above, with the non-default rule of the routed nets set aside
      - 199 and 132 wires
-     - 0 violations after three passes; 395 nets kept their wiring exactly
+     - 0 violations after three passes; each of the 397 nets that still
+       had wires kept them exactly, and the 37 without were routed
 
 The router takes every net that has guides as a net to route, whether it has
 wires or not, and runs track assignment over the whole of it. A net without

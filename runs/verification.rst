@@ -118,6 +118,15 @@ Each check that the project writes was run once on a bad input:
      - ``report_hold_buffers: FAIL chain hold7868 has no constrained hold
        path``, exit 1. The tree database itself gives ``3685 chains of 3735
        hold buffers traced``, exit 0.
+   * - ``flow/compare_wires.py`` (ECO route's wire count)
+     - a DEF of the routed example design (run ``eco-route-0``) against a
+       copy with one coordinate of net ``_000_`` moved by one unit
+     - ``430 kept with equal wiring, 1 wired before and changed`` and
+       ``changed _000_`` in the list, where the DEF against itself gives
+       ``431 kept with equal wiring, 0 wired before and changed``
+   * - ``flow/compare_wires.py``
+     - a copy of the DEF cut before its NETS section
+     - ``compare_wires: no NETS section or no net in bad_nonets.def``, exit 1
 
 Frozen RTL
 ----------
