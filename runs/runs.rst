@@ -472,3 +472,30 @@ Runs
      - not routed
      - one tree for all 3,921 sinks quadruples the hold TNS
      - cts-6
+   * - eco-route-0 (the flow's example design)
+     - ECO route probes on a routed database: every guide kept, only the unrouted nets guided, and the same with non-default rules set aside
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0, stuck at 4 to 39 on M1, 0
+     - the third way keeps the wiring of every routed net (397 of 397)
+     - eco-route
+   * - eco-route-1 (release-1.1b ECO database)
+     - ECO route of the changed nets alone, 8 threads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router violations (129 after the first pass)
+     - 15 nets routed, 89,797 kept with equal wiring, 2,818 s (first attempt stopped on DRT-1231 after 1,122 s)
+     - eco-route
+   * - eco-route-1-last
+     - extraction, last round's swap and repair sessions, no route
+     - +11.3 at SS
+     - 0.0
+     - -2.4 at FF before the swaps, +0.2 after, +3.2 after two hold buffers (ECO's own timing)
+     - n/a
+     - not routed
+     - worst register clock-pin slew 44.9 ps
+     - eco-route

@@ -53,6 +53,26 @@ sessions gave the figures of `release-1.1`. The run was stopped in the ECO
 route, because the whole run would take about nine hours on that machine, so
 it gives no verdict.
 
+**Release 1.2 is not built.** Since release 1.1 the flow has changed in three
+places, and no full run has gone through them yet:
+
+- The tree stage moves leaf buffers that stand over 25 um from their sinks
+  to the sinks' median (commit 27ed8cd, `runs/cts-6.rst`), so that the ECO
+  has no tree buffer to move after routing. LEAF_RESULT
+- The ECO routes only the nets on the cells that it changed and keeps every
+  other wire (commit 9d73631, `runs/eco-route.rst`). On the ECO database of
+  `release-1.1b` (`eco-route-1`) it routed 15 nets and kept the wiring of the
+  other 89,797 nets equal, in 2,818 s at 8 threads, after a first attempt
+  that stopped on DRT-1231 (1,122 s). The full ECO route of `release-1.1`
+  took 5,224 s at 14 threads.
+- The last ECO round, which only swapped Vt flavours, now also repairs and
+  routes where the swaps leave a check under its margin (commit 9d73631).
+  On the routed database of `eco-route-1` the swaps left hold at FF at
+  +0.2 ps, and the repair added two hold buffers and reached +3.2 ps on its
+  own timing (`eco-route-1-last`); their route has not run.
+
+Release 1.1 remains the signed-off release, and the table below is its.
+
 | target (specification) | measured | run | commit |
 |---|---|---|---|
 | clock 813.8 ps at SS, 5% OCV, extracted | setup WNS +12.6 ps at SS, met at TT and FF | `release-1.1` | 6b7431e |
@@ -107,7 +127,9 @@ Open, and weaknesses:
   (`u_product/gen_unit[1].ai[4]` to `u_select/g_hop_layer[1].port_q[2]`),
   under the ECO's own 3 ps margin. The last swap session's one swap took it
   from -1.9 ps, and the session has no other move for it. A chip that reads
-  the block flat with its own OCV should look at this path first.
+  the block flat with its own OCV should look at this path first. The flow
+  of release 1.2 repairs such a miss in its last round with hold buffers
+  and routes them; that has not gone through a full run.
 - The tree stage leaves leaf buffers of gated clocks up to 61 um from
   their sinks, so the operand registers of `u_product` reach the detailed
   route with clock-pin slew over 60 ps at TT, and the ECO repairs them.
@@ -119,9 +141,13 @@ Open, and weaknesses:
   second route. The placement estimate gave its sinks 7 ps of earlier clock
   at TT, and the route gave about 15 ps at FF, which caused the hold miss
   that the last swap session then repaired.
-- Any ECO that adds or moves a cell routes the whole block again (87
-  minutes at 14 threads on `release-1.1`). A route of the changed nets
-  alone stopped on DRT-1231 (`runs/closure-1.rst`).
+- The ECO's route of the changed nets still sweeps the whole block in each
+  attempt: pin access for every instance and two passes of the router
+  (2,818 s at 8 threads for 15 nets in `eco-route-1`), about two passes of
+  a full route. An attempt can stop on a routed net that the router ripped
+  up and found no pin access for (DRT-1231); the next attempt routes that
+  net too and costs as much again. Why the router ripped up that net, which
+  lay away from every changed net, is not known (`runs/eco-route.rst`).
 - The tree stage (`flow/cts.tcl`) still takes its port registers from timed
   paths (881 registers), which miss the bus pipeline's second stage. Only
   the ECO's swap session uses the ports' fan-in and fan-out (1,294). In
@@ -162,8 +188,8 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
     make place       # synthesis, floorplan, power grid, scan and placement
     make cts groute  # clock tree; global route and its repair
     make route       # detailed route (ROUTE_CORES threads)
-    make eco         # Vt swaps and repair on extracted parasitics; route again if a cell moved
-    make eco-last    # Vt swaps once more on the extraction of the ECO's route
+    make eco         # Vt swaps and repair on extracted parasitics; route the nets of changed cells
+    make eco-last    # the ECO once more on the extraction of its route: swaps, repair, route
     make final gds   # filler cells, final database and DEF, GDS
     make views       # LEF, netlist, SDC, Liberty at SS, TT and FF, SPEF, GDS
     make views-check # reads every view back with its tool
