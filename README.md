@@ -58,7 +58,9 @@ places, and no full run has gone through them yet:
 
 - The tree stage moves leaf buffers that stand over 25 um from their sinks
   to the sinks' median (commit 27ed8cd, `runs/cts-6.rst`), so that the ECO
-  has no tree buffer to move after routing. LEAF_RESULT
+  has no tree buffer to move after routing. Run `leaf-1` built the tree
+  and global route with it at 14 threads (12 buffers moved, 3,733 and 611
+  hold buffers, as in `cts-6`).
 - The ECO routes only the nets on the cells that it changed and keeps every
   other wire (commit 9d73631, `runs/eco-route.rst`). On the ECO database of
   `release-1.1b` (`eco-route-1`) it routed 15 nets and kept the wiring of the
