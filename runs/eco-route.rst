@@ -143,6 +143,15 @@ The one changed net is ``net3400``, routed again by the second attempt. Every
 other net that had wires before the route has the same layers, coordinates
 and vias after it, the 269 root nets of the tree included.
 
+.. image:: eco_route_1.png
+   :alt: Die of release-1.1b with the 15 nets that eco-route-1 routed
+
+The picture (``flow/image_nets.tcl`` on the routed database of
+``eco-route-1``) shows the 15 nets that the route took, highlighted, with
+the macros outlined: the register-file write data at the upper macro, the
+moved tree buffer's nets and the hold buffer's net in the upper right, the
+bus pipeline net on the east and ``net3400`` in the middle.
+
 Each pass of the router still sweeps the whole block: pin access for all
 instances (9.4 minutes at 8 threads) and a first pass of 21 minutes, against
 35 minutes for the first pass of the full route at 14 threads. The cost of

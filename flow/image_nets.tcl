@@ -1,0 +1,34 @@
+# PICTURE OF THE NETS THAT THE ECO ROUTED
+# Draws the die and its macros with the nets that the ECO's route routed
+# highlighted, read from the list that flow/eco_route.sh writes
+# (reports/7_eco_route_nets.txt, lines "routed NAME"). Run as
+#   QT_QPA_PLATFORM=offscreen IMAGE_DB=... NETS_FILE=... IMAGE=... \
+#     openroad -no_init -no_splash -exit flow/image_nets.tcl
+read_db $::env(IMAGE_DB)
+set names {}
+set file [open $::env(NETS_FILE)]
+while {[gets $file line] >= 0} {
+  if {[lindex $line 0] eq "routed"} {
+    lappend names [lindex $line 1]
+  }
+}
+close $file
+if {![llength $names]} {
+  error "image_nets: no routed net in $::env(NETS_FILE)"
+}
+puts "image_nets: [llength $names] nets"
+gui::show {
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  foreach name $names {
+    select -type Net -name $name -highlight 0
+  }
+  save_image -resolution 0.25 $::env(IMAGE)
+} false
