@@ -8,8 +8,9 @@ read_db $::env(IMAGE_DB)
 set names {}
 set file [open $::env(NETS_FILE)]
 while {[gets $file line] >= 0} {
-  if {[lindex $line 0] eq "routed"} {
-    lappend names [lindex $line 1]
+  # Names keep their escapes, so the line is cut as a string, not a list.
+  if {[string match "routed *" $line]} {
+    lappend names [string range $line 7 end]
   }
 }
 close $file
@@ -27,8 +28,12 @@ gui::show {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  # select takes the database's names with their escapes as they stand.
   foreach name $names {
-    select -type Net -name $name -highlight 0
+    set found [select -type Net -name $name -highlight 0]
+    if {$found != 1} {
+      error "image_nets: $found nets selected for $name"
+    }
   }
   save_image -resolution 0.25 $::env(IMAGE)
 } false

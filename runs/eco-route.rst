@@ -148,9 +148,10 @@ and vias after it, the 269 root nets of the tree included.
 
 The picture (``flow/image_nets.tcl`` on the routed database of
 ``eco-route-1``) shows the 15 nets that the route took, highlighted, with
-the macros outlined: the register-file write data at the upper macro, the
-moved tree buffer's nets and the hold buffer's net in the upper right, the
-bus pipeline net on the east and ``net3400`` in the middle.
+the macros outlined: the register-file write data beside the upper macro,
+the moved tree buffer's input net up the east side of the macro column with
+its leaf net above it, the hold buffer's nets in the upper right, the bus
+pipeline net on the east and ``net3400`` in the middle.
 
 Each pass of the router still sweeps the whole block: pin access for all
 instances (9.4 minutes at 8 threads) and a first pass of 21 minutes, against
