@@ -127,6 +127,11 @@ Each check that the project writes was run once on a bad input:
    * - ``flow/compare_wires.py``
      - a copy of the DEF cut before its NETS section
      - ``compare_wires: no NETS section or no net in bad_nonets.def``, exit 1
+   * - ``flow/image_nets.tcl``
+     - a net list read with its escapes dropped (``clknet_2_0_0_u_product/operand_clk``),
+       on the routed database of ``eco-route-1``
+     - ``image_nets: 0 nets selected for clknet_2_0_0_u_product/operand_clk``,
+       exit 1
 
 Frozen RTL
 ----------
