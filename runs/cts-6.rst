@@ -70,8 +70,37 @@ path into ``u_merge/forgotten[317]``, which this run did not trace further.
 Not known from this run: the slew and arrivals after the detailed route and
 extraction, and whether the ECO then needs no cell. On ``release-1.1`` the
 ECO also added cells for hold at FF and for one slew pin, so it would route
-the block again in any case. Neither change is in the flow yet. They wait for
+the block again in any case. Neither change was in the flow then (the move
+is since commit 27ed8cd, run ``leaf-1`` below). They waited for
 a full run from the tree stage to sign-off.
+
+Run leaf-1: the move in the flow
+--------------------------------
+
+Commit 27ed8cd put the move into the tree stage (``flow/cts.tcl``), without
+the fuller port list. Run ``leaf-1`` is ``make route NUM_CORES=14`` in a clone
+of that commit whose build folder held the stages of ``release-1.1b``
+through placement; their inputs have the same content, so make started at
+the tree stage.
+
+.. code-block:: text
+
+   cts: 12 leaf buffers moved to their sinks
+   [INFO RSZ-0032] Inserted 3733 hold buffers.        (tree stage, 829.7 s)
+   [INFO RSZ-0032] Inserted 611 hold buffers.         (global route, 1,750.8 s)
+   worst slack max 10.2
+   [INFO GRT-0018] Total wirelength: 820345 um
+
+The tree and global route gave the figures of ``cts-6`` (4 threads) at 14
+threads. The detailed route was paused for 63 minutes while ``eco-route-1``
+held the router's memory, and then ran slower than on ``release-1.1b``
+(``top`` showed 12.6% of the processor time taken by the host at 02:47
+UTC, and the route used about 11 of its 14 threads). Its first pass ended
+at 02:26 UTC, 99 minutes after the route resumed (21,060 violations,
+against 20,804 on ``release-1.1b``). It was stopped in its second pass, because it could not
+end in the time left, and the machine went to ``eco-route-2``. So the move
+has still not been judged after the detailed route and extraction, and no
+ECO has run on it.
 
 One tree for gated and ungated sinks
 ------------------------------------

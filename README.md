@@ -60,7 +60,9 @@ places, and no full run has gone through them yet:
   to the sinks' median (commit 27ed8cd, `runs/cts-6.rst`), so that the ECO
   has no tree buffer to move after routing. Run `leaf-1` built the tree
   and global route with it at 14 threads (12 buffers moved, 3,733 and 611
-  hold buffers, as in `cts-6`).
+  hold buffers, setup +10.2 ps at SS on the estimate, as in `cts-6`). Its
+  detailed route was stopped in the second pass, so the move has not been
+  judged after routing and extraction.
 - The ECO routes only the nets on the cells that it changed and keeps every
   other wire (commit 9d73631, `runs/eco-route.rst`). On the ECO database of
   `release-1.1b` (`eco-route-1`) it routed 15 nets and kept the wiring of the
@@ -132,13 +134,13 @@ Open, and weaknesses:
   the block flat with its own OCV should look at this path first. The flow
   of release 1.2 repairs such a miss in its last round with hold buffers
   and routes them; that has not gone through a full run.
-- The tree stage leaves leaf buffers of gated clocks up to 61 um from
-  their sinks, so the operand registers of `u_product` reach the detailed
-  route with clock-pin slew over 60 ps at TT, and the ECO repairs them.
-  Moving those buffers to their sinks in the tree stage took the worst
-  clock-pin slew on the estimate from 83.6 to 59.0 ps (`cts-6`,
-  `runs/cts-6.rst`), but the change has not had a full run and is not in
-  the flow.
+- On release 1.1 the tree stage left leaf buffers of gated clocks up to
+  61 um from their sinks, so the operand registers of `u_product` reached
+  the detailed route with clock-pin slew over 60 ps at TT, and the ECO
+  repaired them. Moving those buffers to their sinks in the tree stage took
+  the worst clock-pin slew on the estimate from 83.6 to 59.0 ps (`cts-6`,
+  `runs/cts-6.rst`). The move is in the flow since commit 27ed8cd, but no
+  run has taken it through the detailed route (`leaf-1` was stopped there).
 - The ECO's move of a tree buffer to its sinks is judged only after the
   second route. The placement estimate gave its sinks 7 ps of earlier clock
   at TT, and the route gave about 15 ps at FF, which caused the hold miss
