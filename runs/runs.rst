@@ -499,3 +499,12 @@ Runs
      - not routed
      - worst register clock-pin slew 44.9 ps
      - eco-route
+   * - leaf-1 (27ed8cd, stages of release-1.1b through placement)
+     - tree with the leaf-buffer move in the flow, global route, detailed route stopped in its second pass
+     - +10.2 at global route
+     - 0.0
+     - not judged past the tree stage's repair
+     - 0
+     - 21,060 router violations after the first pass, then stopped
+     - figures of cts-6 at 14 threads: 12 buffers moved, 3,733 and 611 hold buffers, 820,345 um
+     - cts-6
