@@ -503,7 +503,7 @@ Runs
      - tree with the leaf-buffer move in the flow, global route, detailed route stopped in its second pass
      - +10.2 at global route
      - 0.0
-     - not judged past the tree stage's repair
+     - +7.0 at FF at global route
      - 0
      - 21,060 router violations after the first pass, then stopped
      - figures of cts-6 at 14 threads: 12 buffers moved, 3,733 and 611 hold buffers, 820,345 um
