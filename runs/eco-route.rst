@@ -190,4 +190,41 @@ This points to the moved buffer, whose new wires the ECO had judged on the
 estimate, and not to the route of the rest of the block. The
 swaps reach +0.2 ps, as on ``release-1.1`` (+0.7 ps). The repair session of
 the last round adds two hold buffers and reaches +3.2 ps at FF on its own
-timing; its route of 4 nets has not run on this database.
+timing. Its route follows below (``eco-route-2``).
+
+Run eco-route-2: the last round's route
+---------------------------------------
+
+``eco-route-2`` ran ``flow/eco_route.sh`` of commit 9d73631 at 14 threads on
+the repair session's database of ``eco-route-1-last`` (2 hold buffers added,
+4 nets without wires), then extracted the routed database and read it back
+with the swap session, as the flow's checks on the ECO do.
+
+.. code-block:: text
+
+   eco route: attempt 1: 4 nets to route from their guides, 89810 routed nets kept, 269 of them with their non-default rule set aside
+   eco route: attempt 1: 4 nets routed, 0 violations left
+   eco route: attempt 1 took 1720 s
+   eco route: 91559 nets before, 4 routed by the ECO route, 89810 kept with equal wiring, 0 wired before and changed, 0 gone
+
+The router's pin access took 358 s, its first pass 687 s (20 violations)
+and its second 598 s (0 violations); the peak memory was 32.5 GB. No attempt
+stopped, and no routed net changed. The readout of the routed database
+(extraction 53.1 s, swap session 268.8 s, three corners loaded):
+
+.. code-block:: text
+
+   eco before: slow    setup   11.3 ps, hold   13.3 ps
+   eco before: typical setup  139.2 ps, hold    9.1 ps
+   eco before: fast    setup  161.8 ps, hold    3.2 ps
+   eco before: setup TNS 0.0 ps, 0 slew and 0 capacitance violations
+   eco: worst register clock-pin slew 45.0 ps
+   eco: 0 endpoints under the 3 ps hold margin (shortfall 0.0 ps), 0 clock drivers tried in SLVT, 0 kept; 0 endpoints left (shortfall 0.0 ps)
+
+So on the ECO of ``release-1.1b``, the flow of 9d73631 ends with hold at
+every corner at or above its 3 ps margin on its own extraction and timing
+(+3.2 ps at FF, where ``release-1.1`` ended at +0.7 ps), and the two ECO
+routes together took 2,818 s plus 1,122 s for the stopped attempt (8
+threads) and 1,720 s (14 threads). This database has not been through
+``signoff run``: the final stage, GDS and sign-off did not run on it, and
+sign-off's timing can read a few ps away from the ECO's.
