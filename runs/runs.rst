@@ -508,3 +508,12 @@ Runs
      - 21,060 router violations after the first pass, then stopped
      - figures of cts-6 at 14 threads: 12 buffers moved, 3,733 and 611 hold buffers, 820,345 um
      - cts-6
+   * - eco-route-2 (eco-route-1-last's repair database)
+     - last round's route of the changed nets, 14 threads, extraction and readout
+     - +11.3 at SS
+     - 0.0
+     - +3.2 at FF, +9.1 at TT, +13.3 at SS (ECO's own timing)
+     - n/a
+     - 0 router violations (20 after the first pass)
+     - 4 nets routed, 89,810 kept with equal wiring, 1,720 s; not signed off
+     - eco-route

@@ -72,8 +72,11 @@ places, and no full run has gone through them yet:
 - The last ECO round, which only swapped Vt flavours, now also repairs and
   routes where the swaps leave a check under its margin (commit 9d73631).
   On the routed database of `eco-route-1` the swaps left hold at FF at
-  +0.2 ps, and the repair added two hold buffers and reached +3.2 ps on its
-  own timing (`eco-route-1-last`); their route has not run.
+  +0.2 ps, the repair added two hold buffers (`eco-route-1-last`), and the
+  route of their 4 nets kept every other net's wiring and took 1,720 s at
+  14 threads (`eco-route-2`). On its extraction the ECO's timing reads hold
+  +3.2 ps at FF, +9.1 at TT and +13.3 at SS, and setup +11.3 ps at SS. That
+  database has not been through the final stage or `signoff run`.
 
 Release 1.1 remains the signed-off release, and the table below is its.
 
@@ -133,7 +136,8 @@ Open, and weaknesses:
   from -1.9 ps, and the session has no other move for it. A chip that reads
   the block flat with its own OCV should look at this path first. The flow
   of release 1.2 repairs such a miss in its last round with hold buffers
-  and routes them; that has not gone through a full run.
+  and routes them (+3.2 ps at FF on the ECO's own timing in `eco-route-2`);
+  that has not gone through a full run or sign-off.
 - On release 1.1 the tree stage left leaf buffers of gated clocks up to
   61 um from their sinks, so the operand registers of `u_product` reached
   the detailed route with clock-pin slew over 60 ps at TT, and the ECO
