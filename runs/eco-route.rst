@@ -48,12 +48,13 @@ The router takes every net that has guides as a net to route, whether it has
 wires or not, and runs track assignment over the whole of it. A net without
 guides keeps its wires. The stuck violations are not made by the change:
 read back into the router with no change at all and only one net guided,
-the routed database shows the same four M1 spacing violations, all on the
-clock tree's root net, whose non-default rule (``CTS_NDR_0``, double
-spacing) the router applies to the vias on its cells' pins. The route that
-drew those vias had not counted them, and the router cannot mend them on a
-net that it may not route. With the rule set aside on the routed nets, the
-database reads back clean.
+the routed database shows the same four M1 spacing violations, between the
+clock tree's root net and the pins of its own buffers. They vanish when the
+net's non-default rule (``CTS_NDR_0``, double spacing) is set aside, and the
+route that drew those wires had ended with none, so the router reads the
+rule differently on wires that it did not draw in the same session. It cannot
+mend them on a net that it may not route. With the rule set aside on the
+routed nets, the database reads back clean.
 
 So the route stage of the ECO now:
 
@@ -74,11 +75,14 @@ So the route stage of the ECO now:
 The earlier tries, as read now:
 
 - ``eco-1`` (``route-6``) and ``eco-7`` (``route-7``) cleared the guides of
-  the untouched nets but kept their non-default rules. The clock tree's root
-  nets then showed violations everywhere, the router ripped up nets beside
-  them, and a ripped-up net without guides has no pin access in the router
-  (DRT-1231). The passes kept sweeping the block with thousands of
-  violations (2,900, 1,728 and 807 on ``eco-7``).
+  the untouched nets but kept their non-default rules, so the root nets of
+  the tree would read back with violations of the kind above, which the router
+  could not mend. That is the likely cause of the passes that kept sweeping
+  the block with thousands of violations (2,900, 1,728 and 807 on
+  ``eco-7``); those runs were not repeated to show it. Both stopped on
+  DRT-1231 on a routed net that the router had ripped up, which has no pin
+  access in the router while it has no guides, as ``eco-route-1`` below
+  shows again.
 - ``eco-7b`` kept every guide, so track assignment took every net (441,555
   vertical wires), a full route.
 - ``layout-4``'s trial gave guides to all nets with their wires kept, and the
@@ -87,12 +91,15 @@ The earlier tries, as read now:
 Run eco-route-1
 ---------------
 
-``eco-route-1`` ran the new ``flow/eco_route.sh`` (8 threads) on the ECO
-database of ``release-1.1b`` (``7_eco_placed.odb``): the ECO's own change of 6
+``eco-route-1`` ran the new ``flow/eco_route.sh`` (8 threads; the first
+attempt ran a version that did not yet give the kept nets their guides back
+after the route, which changes nothing in the route) on the ECO database of
+``release-1.1b`` (``7_eco_placed.odb``): the ECO's own change of 6
 added cells (five buffers from slew repair, four of them on register-file
-write data, and one hold buffer) and the tree buffer ``clkbuf_4_3__f_u_product/operand_clk`` moved
-60.9 um, which leave 14 nets without wires. The run of ``release-1.1b``
-itself had routed every net again at that point.
+write data, and one hold buffer) and the tree buffer
+``clkbuf_4_3__f_u_product/operand_clk`` moved 60.9 um, which leave 14 nets
+without wires. The run of ``release-1.1b`` itself had routed every net
+again at that point.
 
 .. code-block:: text
 
@@ -105,8 +112,8 @@ itself had routed every net again at that point.
 
 The first attempt stopped in the router's first pass on the scan input of a
 flop in ``u_cov_bank[1]``, 58 um below the moved buffer. Its net
-(``net3400``, 21 pins) had wires and no guides, and none of the 14 nets' guides
-reach the box of its guides, so the router ripped it up for a cause of its
+(``net3400``, 21 pins) had wires and no guides, and none of the 14 nets'
+guides reaches the box of its guides, so the router ripped it up for a cause of its
 own that this run did not trace (the router writes no report of its first
 pass), and found no access point on it. The second attempt routed that net
 too and ended clean.
@@ -120,9 +127,9 @@ too and ended clean.
    * - nets routed
      - 15 (the ECO's 14 and ``net3400``)
      - 89,812
-   * - router passes
-     - 129 violations after the first, 0 after the second
-     - 20,980 after the first, then four more
+   * - violations after each pass
+     - 129, 0
+     - 20,980, 2,092, 983, 26, 1, 1, 0
    * - time
      - 2,818 s for the clean attempt (pin access 566 s, first pass 1,259 s,
        second 959 s), 3,950 s with the failed one
