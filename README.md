@@ -171,8 +171,12 @@ Open, and weaknesses:
   misses before repair, and a balanced common trunk has not been tried.
 - A whole `make signoff` took about four and a half hours on the machine of
   `release-1.1`, most of it in the two detailed routes. On the machine of
-  `release-1.1b` the stages took 1.5 to 2.0 times as long, which puts the
-  whole run near nine hours (an estimate from the stage times).
+  `release-1.1b` the stages took 1.5 to 2.0 times as long, which put the
+  whole run near nine hours. With the ECO routing only its changed nets,
+  the stage times of `release-1.1b`, `eco-route-1` and `eco-route-2` put a
+  whole run of the release 1.2 flow on that machine near six hours, one
+  detailed route of the block (8,851 s) being the largest part (an
+  estimate; no such run has been made).
 - Three mutants survive. The white-box checks of `tb/sca_checks.sv` catch
   them on the RTL, but the mutant runs cannot see bound checks
   (`runs/verification.rst`).
