@@ -169,6 +169,31 @@ router needs to give a ripped-up net without guides its pin access has not
 been found: the probes on the example design give every pin a preferred
 access point whether its net has guides or not.
 
+Run ``drc-box-1`` read the routed databases back into the router's own
+checker (``drt::check_drc_cmd``, 4 threads) on the box from (72, 74) to
+(90, 89) um, around ``net3400``. The detailed route of ``release-1.1b``, which
+had ended with 0 violations, reads back with 10 there, and the ECO database
+(guides cleared, rules set aside) with the same 10:
+
+.. code-block:: text
+
+   violation type: Corner Spacing
+   	srcs: net:u_pwr_bank\[2\].upd_addr\[5\] net:clknet_leaf_172_clk_regs
+   	bbox = (74.2430, 83.7840) - (74.2570, 83.8080) on Layer M4
+   violation type: Lef58SpacingEndOfLine
+   	srcs: net:u_cov_bank\[1\].u_bank/_0038_
+   	bbox = (75.0470, 75.7800) - (75.0730, 75.7980) on Layer M2
+   ...
+   violation type: Metal Spacing
+   	srcs: net:u_cov_bank\[1\].u_bank/_0630_
+   	bbox = (84.8390, 75.7800) - (84.8470, 75.7980) on Layer M2
+
+``net3400`` is not among them, but such read-back violations on routed nets
+without guides are a likely reason for the router to rip up a net far from
+every change. The check of the whole die at once did not fit in the
+machine's memory (45 GB, stopped by the kernel), so how many there are in
+all has not been counted.
+
 The last ECO round on eco-route-1
 ---------------------------------
 
