@@ -170,7 +170,7 @@ been found: the probes on the example design give every pin a preferred
 access point whether its net has guides or not.
 
 Run ``drc-box-1`` read the routed databases back into the router's own
-checker (``drt::check_drc_cmd``, 4 threads) on the box from (72, 74) to
+checker (``drt::check_drc_cmd``, 4 threads), first on the box from (72, 74) to
 (90, 89) um, around ``net3400``. The detailed route of ``release-1.1b``, which
 had ended with 0 violations, reads back with 10 there, and the ECO database
 (guides cleared, rules set aside) with the same 10:
@@ -188,11 +188,23 @@ had ended with 0 violations, reads back with 10 there, and the ECO database
    	srcs: net:u_cov_bank\[1\].u_bank/_0630_
    	bbox = (84.8390, 75.7800) - (84.8470, 75.7980) on Layer M2
 
-``net3400`` is not among them, but such read-back violations on routed nets
-without guides are a likely reason for the router to rip up a net far from
-every change. The check of the whole die at once did not fit in the
-machine's memory (45 GB, stopped by the kernel), so how many there are in
-all has not been counted.
+The check of the whole die at once did not fit in the machine's memory
+(45 GB, stopped by the kernel), so the same run then checked the routed
+database of ``release-1.1b`` in 70 tiles of 20 x 20 um (1,211 s): 1,086
+violations on 341 nets, 38 of them within 0.2 um of a tile's edge.
+
+.. code-block:: text
+
+   773 Lef58EolKeepOut, 177 Metal Spacing, 81 Lef58SpacingEndOfLine, 35 Corner Spacing, 20 Min Width
+   by layer: M1 2, M2 495, M3 338, M4 220, M5 16, M6 15
+
+The router's checker therefore reads the routed database back with about a
+thousand violations that the route that drew it did not report. Release 1.1's
+route, whose figures ``release-1.1b`` repeats, passed sign-off's DRC, so these
+are the router's reading of its own rules on wires read back, not faults
+that sign-off found. ``net3400`` is not among them, but read-back violations
+on routed nets without guides are a likely reason for the router to rip up
+a net far from every change; it has not been shown.
 
 The last ECO round on eco-route-1
 ---------------------------------

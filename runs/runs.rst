@@ -517,3 +517,12 @@ Runs
      - 0 router violations (20 after the first pass)
      - 4 nets routed, 89,810 kept with equal wiring, 1,720 s; not signed off
      - eco-route
+   * - drc-box-1 (release-1.1b routed database)
+     - router's own checker on the routed database read back, a box around net3400 and the whole die in 70 tiles
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10 in the box (the same on the ECO database), 1,086 on 341 nets over the die
+     - violations that the route had not reported, on wires read back
+     - eco-route
