@@ -155,7 +155,10 @@ Open, and weaknesses:
   a full route. An attempt can stop on a routed net that the router ripped
   up and found no pin access for (DRT-1231); the next attempt routes that
   net too and costs as much again. Why the router ripped up that net, which
-  lay away from every changed net, is not known (`runs/eco-route.rst`).
+  lay away from every changed net, is not shown. A likely cause: read back
+  into the router's own checker, the routed database shows 1,086
+  violations on 341 nets that its route had not reported (`drc-box-1`,
+  `runs/eco-route.rst`).
 - The tree stage (`flow/cts.tcl`) still takes its port registers from timed
   paths (881 registers), which miss the bus pipeline's second stage. Only
   the ECO's swap session uses the ports' fan-in and fan-out (1,294). In
