@@ -526,3 +526,30 @@ Runs
      - 10 in the box (the same on the ECO database), 1,086 on 341 nets over the die
      - violations that the route had not reported, on wires read back
      - eco-route
+   * - release-1.2 (a8c8ba5, one make signoff from a fresh clone)
+     - GDS, signoff run, project checks and views; SIGNOFF PASS
+     - +10.5 at SS
+     - 0.0
+     - +3.1 at FF, +7.2 at TT, +14.7 at SS
+     - 0
+     - DRC and LVS pass, 0 router violations, 656,354 um
+     - 95,137 cells, SLVT 14.18%, 12 leaf buffers moved in the tree stage, ECO Vt swaps only, no net to route; 4 h 55 min
+     - release-1.2
+   * - signoff-6 (release-1.2)
+     - signoff run --release on the release build; SIGNOFF PASS
+     - +10.5 at SS
+     - 0.0
+     - +3.1 at FF
+     - 0
+     - DRC and LVS pass
+     - lock and record pass; same figures as release-1.2
+     - release-1.2
+   * - vt-13 (release-1.2 routed database and extraction)
+     - ECO swap session with a 13 ps setup margin for Vt swaps, no repair, route or sign-off
+     - +13.6 at SS (ECO's own timing)
+     - 0.0
+     - +3.1 at FF, +7.2 at TT, +14.7 at SS (ECO's own timing)
+     - n/a
+     - not routed
+     - 7 cells kept in SLVT against 6 at 10 ps; not in the flow
+     - release-1.2
