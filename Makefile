@@ -85,6 +85,9 @@ $(FLOW)/4_scan.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/3_pdn.odb flow/scan.tc
 
 scan: $(FLOW)/4_scan.odb
 
+# The scan stage writes the chain file beside its database.
+$(FLOW)/scan_chains.txt: $(FLOW)/4_scan.odb ;
+
 # PLACEMENT
 $(FLOW)/5_place.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/4_scan.odb flow/place.tcl flow/bus_place.tcl flow/load.tcl flow/sca_func.sdc flow/settings.mk)
 	$(STAGE_ENV) $(call OPENROAD,5_place) flow/place.tcl
@@ -103,7 +106,7 @@ ROUTE_ENV = set -a && . ./$(FLOW)/route.env && set +a && $(STAGE_ENV)
 .PHONY: cts groute route eco eco-last final gds
 
 # CLOCK TREE
-$(FLOW)/6_cts.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/5_place.odb flow/cts.tcl flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc flow/settings.mk)
+$(FLOW)/6_cts.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/5_place.odb $(FLOW)/scan_chains.txt flow/cts.tcl flow/clock_rehang.tcl flow/scan_order.tcl flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc flow/settings.mk)
 	$(ROUTE_ENV) $(call OPENROAD,6_cts) flow/cts.tcl
 
 cts: $(FLOW)/6_cts.odb
@@ -344,10 +347,13 @@ reset-sim:
 # stands and never rebuilds it.
 SCAN_SIM_DIR  ?= build/scan_sim
 SCAN_DATABASE ?= 5_place
+# The scan stage writes the chains; the tree stage orders them again
+# (scan_chains_cts.txt), which databases from the tree stage on carry.
+SCAN_CHAINS   ?= $(FLOW)/scan_chains.txt
 
 .PHONY: scan-sim
 scan-sim:
-	$(STAGE_ENV) python3 flow/scan_sim.py --chains $(FLOW)/scan_chains.txt --database $(FLOW)/$(SCAN_DATABASE).odb \
+	$(STAGE_ENV) python3 flow/scan_sim.py --chains $(SCAN_CHAINS) --database $(FLOW)/$(SCAN_DATABASE).odb \
 	  --work $(SCAN_SIM_DIR)
 
 # DOWNLINK BUS SIMULATION

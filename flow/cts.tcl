@@ -73,6 +73,18 @@ foreach inst [$block getInsts] {
 puts "cts: $leaf_moved leaf buffers moved to their sinks"
 estimate_parasitics -placement
 
+# UNGATED SUBTREES UNDER THE GATES' TREE (flow/clock_rehang.tcl)
+# Taps lie within 45 um; the new wire counts 0.3 ps per um and a delay
+# buffer 22 ps at SS.
+source $::env(FLOW_SCRIPTS)/clock_rehang.tcl
+rehang_ungated clk 45.0 0.3 22.0
+estimate_parasitics -placement
+
+# SCAN CHAINS IN CLOCK-TREE ORDER (flow/scan_order.tcl)
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
+scan_order_chains $::env(FLOW_DIR)/scan_chains.txt $::env(FLOW_DIR)/scan_chains_cts.txt
+estimate_parasitics -placement
+
 # REGISTERS ON PORT PATHS
 proc instance_of {pin} {
   set name [get_full_name $pin]

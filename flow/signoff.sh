@@ -19,7 +19,7 @@ verdict=$(grep '^SIGNOFF' build/signoff.log | tail -1 || echo "no verdict")
 
 # OWN CHECKS
 step make reset-sim
-step make scan-sim SCAN_DATABASE=8_final SCAN_SIM_DIR=build/scan_sim_final NUM_CORES=$NUM_CORES
+step make scan-sim SCAN_DATABASE=8_final SCAN_CHAINS=$BUILD/sca/scan_chains_cts.txt SCAN_SIM_DIR=build/scan_sim_final NUM_CORES=$NUM_CORES
 step make bus-sim NUM_CORES=$NUM_CORES
 step make loops NUM_CORES=$NUM_CORES
 step make design-report NUM_CORES=$NUM_CORES
