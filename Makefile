@@ -244,6 +244,22 @@ design-report:
 	$(ROUTE_ENV) REPORT_DB=$(FLOW)/8_final.odb REPORT_SPEF=$(FLOW)/8_final.spef REPORT_DIR=$(FLOW)/reports REPORT_CORNER=fast \
 	  $(call OPENROAD,report_design_fast) flow/report_design.tcl
 
+# CELLS AND POWER BY CLASS
+# Every instance of the final database with its class (flow/report_classes.tcl),
+# and the cells, area and power by class and flavor, from the per-instance
+# power of the sign-off run in SIGNOFF_DIR (flow/power_breakdown.py). These
+# read the database and the sign-off folder as they stand.
+CLASSES_DB  ?= $(FLOW)/8_final.odb
+CLASSES     ?= $(BUILD)/classes.csv
+SIGNOFF_DIR ?= build/signoff/sca
+
+.PHONY: classes power-breakdown
+classes:
+	REPORT_DB=$(CLASSES_DB) REPORT_CSV=$(CLASSES) openroad -exit -no_init flow/report_classes.tcl
+
+power-breakdown: classes
+	python3 flow/power_breakdown.py $(CLASSES) $(SIGNOFF_DIR)/power/instances.tsv $(SIGNOFF_DIR)/report.json
+
 # HOLD BUFFERS
 # Where the hold buffers of the tree stage and of the final layout sit, by
 # unit, pin, clock branch and skew.

@@ -24,6 +24,7 @@ step make bus-sim NUM_CORES=$NUM_CORES
 step make loops NUM_CORES=$NUM_CORES
 step make design-report NUM_CORES=$NUM_CORES
 step make hold-report NUM_CORES=$NUM_CORES
+step make power-breakdown NUM_CORES=$NUM_CORES
 
 # HAND-OFF VIEWS
 step make views NUM_CORES=$NUM_CORES
