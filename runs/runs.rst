@@ -553,3 +553,84 @@ Runs
      - not routed
      - 7 cells kept in SLVT against 6 at 10 ps; not in the flow
      - release-1.2
+   * - rebuild-1.2 (a8c8ba5 on a 15-core AMD EPYC machine, make final)
+     - final database, no GDS or sign-off
+     - +14.8 at SS (last ECO round's own timing; not signed off)
+     - 0.0
+     - +3.7 at FF, +10.7 at TT, +12.2 at SS (last ECO round's own timing); the first round added one hold buffer
+     - 0
+     - 0 router violations, 656,111 um; ECO route of 3 nets on the second attempt (first stopped on a pin without access point)
+     - 95,131 cells; detailed route 3,356 s
+     - power-breakdown
+   * - power-rebuild-1.2 (rebuild-1.2)
+     - signoff run --only power, and the breakdown by class
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 105.11 mW; register files 47.4 mW by Liberty (46.3 of it clock pins) and 14.0 mW stated; clock tree 9.0, flops 14.6, inverters on flop outputs 2.2, hold buffers 0.5
+     - power-breakdown
+   * - inverter-1 (876112f, every register keeps its inverted value)
+     - synthesis to global route, stopped on overflow; equiv and rtl on the placed database
+     - not judged
+     - not judged
+     - 2,590 hold buffers in the tree stage
+     - 8, at the bus pipeline under the dl_in pins
+     - not routed
+     - 82,996 synthesized cells, 81,881 placed, SLVT 15.6%; rtl fails (12,269 of 13,230 registers differ), equiv passes
+     - flop-inverters
+   * - polarity-1 (876112f, polarity chosen by each register's neighbours)
+     - synthesis to global route; equiv and rtl on the floorplan database
+     - +19.2 at global route
+     - 0.0
+     - 3,743 and 831 hold buffers
+     - 0
+     - not routed, 802,983 um at global route
+     - 80,316 synthesized cells, 12,584.5 um2, 79,662 placed, SLVT 16.6%; rtl stops: a [[retimed]] name matches no RTL register; equiv passes
+     - flop-inverters
+   * - polarity-2 (polarity-1 with registers named from the elaborated RTL)
+     - synthesis and floorplan; equiv and rtl on the floorplan database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,734 registers inverted; rtl stops: 'u_cov_bank[1].u_bank.sum_read_valid' matches no register of the RTL; not in the flow
+     - flop-inverters
+   * - scan-order-1 (rebuild-1.2 placement, chains in tree order)
+     - tree stage and global route, 4 threads
+     - -10.0 after setup repair at global route
+     - not read
+     - 1,612 and 113 hold buffers
+     - 0
+     - not routed, 821,901 um at global route
+     - 21 scan inputs under setup after the tree stage's repair (worst -60.8)
+     - tree-levers
+   * - rehang-1 (rebuild-1.2 placement, ungated subtrees on the gates' tree)
+     - tree stage and global route, 4 threads
+     - +26.7 at global route
+     - not read
+     - 2,662 and 753 hold buffers
+     - 0
+     - not routed, 820,486 um at global route
+     - 16 buffers moved, 12 tree buffers removed; port registers to +77.3 ps at SS after the tree
+     - tree-levers
+   * - tree-levers-1 (both changes)
+     - tree stage and global route, 4 threads
+     - +23.2 at global route
+     - not read
+     - 1,526 and 133 hold buffers
+     - 0
+     - not routed, 822,042 um at global route
+     - port registers to +54.3 ps at SS after the tree
+     - tree-levers
+   * - cand-1 (489b487 from rebuild-1.2's placement, both tree changes)
+     - GDS and signoff run; SIGNOFF FAIL (routing, ir, lvs, parasitics, slack, clocks)
+     - +11.8 at SS
+     - 0.0
+     - -3.1 at FF (2 endpoints in u_product)
+     - 0
+     - 2 clock nets open in u_product, 0 router violations, 656,449 um; DRC passes
+     - 92,620 cells, 1,838 hold buffers, 12,953.3 um2, 104.86 mW, SLVT 15.08%, port skew 42.1 ps at TT and 45.2 at FF, VSS drop 3.42%
+     - tree-levers

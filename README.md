@@ -54,6 +54,36 @@ changes:
   its margin (commit 9d73631). In `release-1.2` it found hold at FF at
   +3.1 ps, over the flow's 3 ps margin, and had nothing to repair.
 
+**Release 1.3 (power and area recovery) is in work and not built.** Its
+targets are the project's own: at most 85,000 cells after the ECO, at most
+2,000 hold buffers, at most 102.0 mW on the workload at TT, cell area below
+13,215 um2, with every sign-off check passing as in release 1.2, setup at
+SS at least +10.0 ps and the SLVT share at most 14.18%. So far:
+
+- The breakdown of cells, area and power by class on a rebuild of
+  release 1.2's commit (`runs/power-breakdown.rst`, `make power-breakdown`
+  after `make classes`): of 105.11 mW, the seven register files take 47.4
+  mW by Liberty, 46.3 of it the energy of their two clock pins at every
+  cycle, plus the 14.0 mW that the configuration states for them; the clock
+  tree 9.0, the flops 14.6, logic and buffers 17.3, the inverters on flop
+  outputs 2.2 and the hold buffers 0.5. Gating each register file's read
+  and write clocks with its enables would save an estimated 26 mW, but the
+  gate belongs in the register-file wrapper and the RTL is frozen.
+- Since commit 489b487 the tree stage hangs the ungated subtrees on the
+  clock gates' tree and restitches the scan chains in clock-tree order
+  (`runs/tree-levers.rst`): 1,659 hold buffers at global route against
+  4,344, and 1,838 after the ECO in the candidate run `cand-1`, with 92,620
+  cells, 12,953 um2 and 104.86 mW (sign-off figures). `cand-1` ends in
+  SIGNOFF FAIL with six checks failing: two open clock nets in `u_product`
+  (LVS, routing, parasitics), hold at FF -3.1 ps on two endpoints in the
+  same unit, VSS drop 3.42%, and the port-register window, 42.1 ps at TT
+  and 45.2 ps at FF against 40.69 ps; its SLVT share is 15.08%.
+- The inverters on flop outputs (`runs/flop-inverters.rst`): choosing each
+  register's polarity in synthesis removed 4,879 synthesized cells and
+  253 um2 (`polarity-1`), but the comparison with the RTL needs the
+  inverted registers by the names that it gives them, which two attempts
+  did not find, so that step is not in the flow.
+
 Release 1.1 (`runs/release-1.1.rst`, commit 6b7431e) was signed off too,
 but not in one start: make was started again twice in the same folder on
 new commits after the ECO. Its figures are kept in the records as history.
@@ -142,17 +172,28 @@ Open, and weaknesses:
   `cts-6` the fuller list delayed the same 20 early registers, because the
   tree stage leaves late ones as built, so the late bus registers are
   balanced only by the ECO's swaps.
-- `release-1.2` carries 4,346 hold buffers (3,733 from the tree stage and
-  613 from global route). On `route-6`, `make hold-report` traced about two
-  thirds of them to launch and capture on separate trees. The tree builder
-  hangs the clock gates and the ungated flops on separate trees from the
-  clock port, so those paths get no CRPR. One tree for all sinks
-  (`-no_insertion_delay`, `trunk-1` in `runs/cts-6.rst`) quadrupled the hold
-  misses before repair, and a balanced common trunk has not been tried.
+- Release 1.3's targets are open: cells after the ECO (best 92,620 in
+  `cand-1`, against 85,000: the hold buffers and tree buffers that the
+  tree stage saves are 2,511 cells, and the inverters on flop outputs,
+  7,887, stay until their polarity step passes the comparison with the
+  RTL) and power (best 104.86 mW, against 102.0: the inverters and hold
+  buffers together take 2.7 mW, and the register files' clock pins, 46
+  mW, need a change of the RTL). The hold-buffer and area targets are met
+  in `cand-1` (1,838, 12,953 um2), which does not pass sign-off.
+- In `cand-1` the moved ungated subtrees widen the port-register window on
+  its late side, and the ECO's swaps did not bring it within the flow's 37
+  ps (42.9 ps) or sign-off's 40.69 ps (42.1 ps at TT, 45.2 ps at FF, at the
+  bus pipeline's second stage); the SLVT share rose to 15.08%.
+- In `cand-1` two clock nets of `u_product/operand_clk` are open in the
+  final layout and the VSS drop reads 3.42%; neither cause was found.
 - A whole `make signoff` took 4 h 55 min in `release-1.2` on 15 cores at
   2.0 GHz, 2 h 11 min of it in the one detailed route. A release that needs
   an ECO route of changed nets adds about half an hour to an hour
-  (`eco-route-1`, `eco-route-2`).
+  (`eco-route-1`, `eco-route-2`; 1,293 s in `cand-1`, three attempts). On
+  the current machine (15 cores, AMD EPYC) the detailed route of the same
+  commit took 56 min, and its wiring differs (656,111 um against 656,354),
+  so a rebuild of release 1.2 here is not release 1.2's database
+  (`runs/power-breakdown.rst`).
 - Three mutants survive. The white-box checks of `tb/sca_checks.sv` catch
   them on the RTL, but the mutant runs cannot see bound checks
   (`runs/verification.rst`).
