@@ -634,3 +634,12 @@ Runs
      - 2 clock nets open in u_product, 0 router violations, 656,449 um; DRC passes
      - 92,620 cells, 1,838 hold buffers, 12,953.3 um2, 104.86 mW, SLVT 15.08%, port skew 42.1 ps at TT and 45.2 at FF, VSS drop 3.42%
      - tree-levers
+   * - routing-cand-1 (cand-1's databases between the stages)
+     - signoff run --only routing with -D stage on 7_route, 7_eco and 7_eco_last
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - opens: none on 7_route and 7_eco, the two clock nets on 7_eco_last
+     - the last ECO round made Vt swaps only and routed nothing
+     - tree-levers

@@ -287,9 +287,15 @@ checks, and some of the misses follow from the changes:
   layout, which fails LVS, routing and parasitics, and two hold endpoints
   at FF in the same unit miss by 3.1 ps. The ECO's repair buffered five
   nets for slew, and its route routed 15 nets and found every other net's
-  wiring equal to the detailed route's; whether the opens came from the
-  detailed route, from a net that the repair split, or from the ECO
-  route was not found by these runs.
+  wiring equal to the detailed route's. ``signoff run --only routing``
+  with ``-D stage=`` on the databases between: it passes on ``7_route.odb``
+  and on ``7_eco.odb`` (after the first round's ECO route) and fails with
+  the same two opens on ``7_eco_last.odb``. The last round made Vt swaps
+  only (``4 clock drivers tried, 1 kept`` for the port window, ``1 cells
+  tried in SLVT, 1 kept`` for setup), changed no cell's footprint or
+  place, and routed nothing (``eco route: no net to route``). Which
+  change of that round leaves the wires short of the pins was not found
+  by these runs.
 - VSS drop of 3.42% at ``macro_clock_buffer_4`` near the die's centre,
   against 2.72% on release 1.2. Its cause was not found by these runs.
 

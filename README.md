@@ -73,7 +73,7 @@ SS at least +10.0 ps and the SLVT share at most 14.18%. So far:
   clock gates' tree and restitches the scan chains in clock-tree order
   (`runs/tree-levers.rst`): 1,659 hold buffers at global route against
   4,344, and 1,838 after the ECO in the candidate run `cand-1`, with 92,620
-  cells, 12,953 um2 and 104.86 mW (sign-off figures). `cand-1` ends in
+  cells (`make classes`), 12,953 um2 and 104.86 mW (sign-off figures). `cand-1` ends in
   SIGNOFF FAIL with six checks failing: two open clock nets in `u_product`
   (LVS, routing, parasitics), hold at FF -3.1 ps on two endpoints in the
   same unit, VSS drop 3.42%, and the port-register window, 42.1 ps at TT
@@ -185,7 +185,11 @@ Open, and weaknesses:
   ps (42.9 ps) or sign-off's 40.69 ps (42.1 ps at TT, 45.2 ps at FF, at the
   bus pipeline's second stage); the SLVT share rose to 15.08%.
 - In `cand-1` two clock nets of `u_product/operand_clk` are open in the
-  final layout and the VSS drop reads 3.42%; neither cause was found.
+  final layout. The routing check passes on the databases after the
+  detailed route and after the first ECO round, and fails on the last
+  round's, which made Vt swaps only and routed nothing; which change
+  leaves the wires short was not found. The VSS drop reads 3.42%; its
+  cause was not found either.
 - A whole `make signoff` took 4 h 55 min in `release-1.2` on 15 cores at
   2.0 GHz, 2 h 11 min of it in the one detailed route. A release that needs
   an ECO route of changed nets adds about half an hour to an hour
