@@ -147,11 +147,14 @@ ECO_SETUP_MARGIN ?= 3
 ECO_HOLD_MARGIN  ?= 3
 ECO_CLOCK_SLEW_MARGIN ?= 3
 ECO_VT_SETUP_MARGIN ?= 10
+# SLVT data cells with at least this setup slack (ps, every corner) become
+# LVT in the swap session (flow/eco_swap.tcl, Vt recovery).
+ECO_VT_RECOVERY_SLACK ?= 40
 # Under the specification's 40 ps for port registers, read at SS with the
 # 5% derate.
 ECO_PORT_MARGIN ?= 3
 SETTINGS_eco = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_MARGIN) $(ECO_VT_SETUP_MARGIN) \
-  $(ECO_PORT_MARGIN)
+  $(ECO_PORT_MARGIN) $(ECO_VT_RECOVERY_SLACK)
 
 $(FLOW)/7_route.spef: $(call hash,$(FLOW)/stage.env $(FLOW)/7_route.odb flow/extract.tcl)
 	$(STAGE_ENV) EXTRACT_DB=$(FLOW)/7_route.odb EXTRACT_SPEF=$@ $(call OPENROAD,7_extract) flow/extract.tcl
@@ -160,7 +163,8 @@ $(FLOW)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_rou
   $(HASHES)/eco.settings
 	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) ECO_INPUT=7_route.odb ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) \
-	  ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) /usr/bin/time -f '7_eco_swap %e s' -a -o $(FLOW)/times.txt \
+	  ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_RECOVERY_SLACK=$(ECO_VT_RECOVERY_SLACK) \
+	  /usr/bin/time -f '7_eco_swap %e s' -a -o $(FLOW)/times.txt \
 	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(FLOW)/logs/7_eco_swap.log flow/eco_swap.tcl
 	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) ECO_INPUT=7_eco_swap.odb ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) /usr/bin/time -f '7_eco %e s' -a -o $(FLOW)/times.txt \
@@ -184,7 +188,8 @@ $(FLOW)/7_eco.spef: $(call hash,$(FLOW)/stage.env $(FLOW)/7_eco.odb flow/extract
 
 ECO_LAST_ENV = $(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) FLOW_DIR=$(FLOW)/eco_last \
   ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN)
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
+  ECO_VT_RECOVERY_SLACK=$(ECO_VT_RECOVERY_SLACK)
 
 $(FLOW)/7_eco_last.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_eco.odb $(FLOW)/7_eco.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
   $(HASHES)/eco.settings

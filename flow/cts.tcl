@@ -75,10 +75,15 @@ estimate_parasitics -placement
 
 # UNGATED SUBTREES UNDER THE GATES' TREE (flow/clock_rehang.tcl)
 # Taps lie within 45 um; the new wire counts 0.3 ps per um and a delay
-# buffer 22 ps at SS.
-source $::env(FLOW_SCRIPTS)/clock_rehang.tcl
-rehang_ungated clk 45.0 0.3 22.0
-estimate_parasitics -placement
+# buffer 22 ps at SS. Only where CLOCK_REHANG is 1 (flow/settings.mk says
+# why it is 0).
+if {$::env(CLOCK_REHANG)} {
+  source $::env(FLOW_SCRIPTS)/clock_rehang.tcl
+  rehang_ungated clk 45.0 0.3 22.0
+  estimate_parasitics -placement
+} else {
+  puts "cts: ungated subtrees left on their own tree (CLOCK_REHANG = 0)"
+}
 
 # SCAN CHAINS IN CLOCK-TREE ORDER (flow/scan_order.tcl)
 source $::env(FLOW_SCRIPTS)/scan_order.tcl

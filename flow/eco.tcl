@@ -6,6 +6,18 @@ set summary [report_state "after the Vt swaps"]
 # CELLS BEFORE REPAIR
 source $::env(FLOW_SCRIPTS)/legalize.tcl
 set before [cell_snapshot]
+# Signal nets that enter the session without wires (none on a routed
+# database); see NETS LEFT WITHOUT WIRES below.
+proc unwired_nets {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set nets [$net getName] $net
+  }
+  return $nets
+}
+set unwired_before [unwired_nets]
 
 
 # REPAIR
@@ -217,6 +229,25 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
+
+# NETS LEFT WITHOUT WIRES
+# A cell that a repair tries in another footprint and puts back keeps its
+# place and master, so it is not among the changed cells, but its nets lose
+# their wires all the same: on cand-1, the clock-pin step tried a BUFx24 leaf
+# driver of u_product in BUFx16f and BUFx12f and put it back, its two nets
+# lost their wires, this session counted no net to route, and the database
+# went on with two open clock nets. Every signal net without wires that came
+# in with wires is therefore routed too, and named in the report.
+set lost {}
+dict for {name net} [unwired_nets] {
+  if {![dict exists $unwired_before $name] && ![dict exists $touched $name]} {
+    dict set touched $name $net
+    lappend lost $name
+  }
+}
+lappend summary "eco: [llength $lost] nets without wires and without a changed cell, routed with the rest:\
+[expr {[llength $lost] ? [join $lost {, }] : "none"}]"
+puts [lindex $summary end]
 write_summary $summary
 write_db $::env(FLOW_DIR)/7_eco_placed.odb
 # The count of nets to route tells flow/eco_route.sh whether to route.

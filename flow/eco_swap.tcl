@@ -371,6 +371,128 @@ proc setup_path_cells {margin count} {
   return [lsort -unique $cells]
 }
 set vt_margin $::env(ECO_VT_SETUP_MARGIN)
+
+# Vt RECOVERY
+# Synthesis maps for delay from LVT and SLVT alike, so SLVT cells also stand
+# on paths with far more slack than the clock asks for. Each SLVT cell of a
+# data path whose outputs keep at least ECO_VT_RECOVERY_SLACK ps of setup
+# slack at every corner loaded becomes LVT: it leaks less, and a slower data
+# cell can only add hold slack. Clock-tree cells and clock gates are left as
+# they are, since their delay moves the clock. The cells go in tiers, the
+# largest slack first; a tier stands where the endpoints under the Vt setup
+# margin grow not at all, their summed shortfall by at most 0.5 ps (a
+# swapped cell's input pin loads its driver a little differently, and the
+# Vt setup swaps that follow mend what is under the margin), and no slew or
+# capacitance violation is added. Otherwise its cells on the paths under the margin go
+# back to SLVT, and the whole tier where that is not enough. The margin of
+# that check is 5 ps over the Vt setup margin, since the recovery brings many
+# paths near it and sign-off's timing is not the ECO's to the picosecond.
+proc recovery_candidates {floor} {
+  set candidates {}
+  foreach cell [get_cells *] {
+    set ref [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_SL $ref] || [string match ICG* $ref]} continue
+    set name [get_full_name $cell]
+    if {[regexp {^(clkbuf|clkload|delaybuf|macro_clock|clock_)} $name]} continue
+    set worst {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
+    # Unconstrained outputs (clock nets among them) report no finite slack.
+    if {$worst eq "" || $worst >= 1e6 || $worst < $floor} continue
+    lappend candidates [list $name $worst]
+  }
+  return $candidates
+}
+proc violation_count {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+set recovery_floor $::env(ECO_VT_RECOVERY_SLACK)
+set recovery_margin [expr {$vt_margin + 5}]
+set recovery_candidates [recovery_candidates $recovery_floor]
+set slvt_before_recovery $slvt_cells
+set recovered 0
+set recovery_put_back 0
+set recovery_tiers {}
+foreach tier_floor [lsort -real -decreasing -unique [list 200 150 100 75 $recovery_floor]] {
+  if {$tier_floor < $recovery_floor} continue
+  lassign [setup_endpoints $recovery_margin] ends_before shortfall_before
+  set violations_before [violation_count]
+  set tier [dict create]
+  set rest {}
+  foreach entry $recovery_candidates {
+    lassign $entry name slack
+    if {$slack < $tier_floor} {
+      lappend rest $entry
+      continue
+    }
+    if {![dict exists $cells_by_report_name $name]} continue
+    set inst [dict get $cells_by_report_name $name]
+    set master [$inst getMaster]
+    regsub {_ASAP7_75t_SL$} [$master getName] {_ASAP7_75t_L} twin_name
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    dict set tier $name [list $inst $master]
+  }
+  set recovery_candidates $rest
+  set back 0
+  # Put back, up to five times: the tier's drivers of pins over a slew
+  # limit, then its cells on the paths under the Vt setup margin.
+  for {set pass 0} {$pass < 5} {incr pass} {
+    lassign [setup_endpoints $recovery_margin] ends_after shortfall_after
+    set slew_worse [expr {[violation_count] > $violations_before}]
+    set setup_worse [expr {$ends_after > $ends_before || $shortfall_after > $shortfall_before + 0.5}]
+    puts [format "eco: Vt recovery at %s ps, check %d: %d cells, %d endpoints under %s ps (%d before),\
+shortfall %.1f ps (%.1f), %d slew and capacitance violations (%d)" $tier_floor $pass [dict size $tier] \
+$ends_after $recovery_margin $ends_before $shortfall_after $shortfall_before [violation_count] $violations_before]
+    if {!$slew_worse && !$setup_worse} break
+    set names {}
+    if {$slew_worse} {
+      foreach scene {slow typical fast} {
+        foreach pin [slew_violators $scene ""] {
+          set driver [pin_driver $pin]
+          if {$driver ne "NULL"} {
+            lappend names [string map {\\ {}} [$driver getName]]
+          }
+        }
+      }
+    }
+    if {$setup_worse} {
+      set names [concat $names [setup_path_cells $recovery_margin 200]]
+    }
+    foreach name [lsort -unique $names] {
+      if {[dict exists $tier $name]} {
+        lassign [dict get $tier $name] inst master
+        $inst swapMaster $master
+        dict unset tier $name
+        incr back
+      }
+    }
+  }
+  lassign [setup_endpoints $recovery_margin] ends_after shortfall_after
+  if {$ends_after > $ends_before || $shortfall_after > $shortfall_before + 0.5
+      || [violation_count] > $violations_before} {
+    dict for {name entry} $tier {
+      lassign $entry inst master
+      $inst swapMaster $master
+      incr back
+    }
+    set tier [dict create]
+  }
+  incr recovered [dict size $tier]
+  incr recovery_put_back $back
+  incr slvt_cells [expr {-[dict size $tier]}]
+  lappend recovery_tiers "[dict size $tier] at ${tier_floor} ps"
+}
+lappend summary [format "eco: Vt recovery: %d SLVT data cells with at least %s ps of setup slack became LVT (%s),\
+%d put back; SLVT cells %d before, %d after" $recovered $recovery_floor [join $recovery_tiers {, }] \
+$recovery_put_back $slvt_before_recovery $slvt_cells]
+puts [lindex $summary end]
+
 lassign [setup_endpoints $vt_margin] first_setup_ends setup_shortfall
 set first_setup_shortfall $setup_shortfall
 set setup_tried 0
