@@ -13,9 +13,17 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/sca/base
 # command line. DFFHQx4 has no scan twin, and the scan stage swaps DFFHQN only.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# 1 lets synthesis choose which registers keep their inverted value in the
+# flop (flow/synth.tcl, flow/dff_map.v, flow/flop_polarity.py; run
+# polarity-1 in runs/flop-inverters.rst). It is 0, since the comparison with
+# the RTL does not pass with it.
+FLOP_POLARITY ?= 0
+SETTINGS_synth = $(FLOP_POLARITY)
+
 ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
-  SCA_RTL=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+  SCA_RTL=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+  FLOP_POLARITY=$(FLOP_POLARITY)
 
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 hash = $(addprefix $(HASHES)/,$(addsuffix .md5,$(1)))
@@ -58,11 +66,13 @@ OPENROAD = /usr/bin/time -f '$(1) %e s' -a -o $(FLOW)/times.txt \
   openroad -exit -no_init -threads $(NUM_CORES) -log $(FLOW)/logs/$(1).log
 
 # SYNTHESIS
-$(FLOW)/1_synth.v: $(call hash,$(RTL) flow/config.mk)
+$(FLOW)/1_synth.v: $(call hash,$(RTL) flow/config.mk flow/synth.tcl flow/dff_map.v flow/flop_polarity.py) \
+  $(HASHES)/synth.settings
 	@mkdir -p $(FLOW)/logs $(FLOW)/reports
 	$(ORFS) clean_synth
 	/usr/bin/time -f 'synth %e s' -a -o $(FLOW)/times.txt $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW)/reports/synth_stat.txt
+	$(if $(filter 1,$(FLOP_POLARITY)),cp $(ORFS_RESULTS)/flop_polarity.txt $(FLOW)/reports/flop_polarity.txt)
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 synth: $(FLOW)/1_synth.v

@@ -34,3 +34,11 @@ export ABC_AREA       = 0
 export SYNTH_INSBUF           = 0
 # No source paths are written into the netlist.
 export SYNTH_REPEATABLE_BUILD = 1
+
+# FLOP POLARITY (FLOP_POLARITY from the Makefile, 0 by default)
+# Flops are mapped by flow/dff_map.v, after flow/flop_polarity.py has chosen
+# the registers that keep their inverted value (flow/synth.tcl).
+ifeq ($(FLOP_POLARITY),1)
+export SYNTH_SCRIPT = $(SCA_ROOT)/flow/synth.tcl
+export DFF_MAP_FILE = $(SCA_ROOT)/flow/dff_map.v
+endif

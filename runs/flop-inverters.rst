@@ -108,9 +108,17 @@ value where D comes from a module input or a macro; and for two flops
 joined Q to D that keep the same polarity. Flops joined Q to D take
 alternate polarities, the cheaper of the two (or keeping every value, on a
 tie) is taken for each group, and the registers chosen are mapped with the
-inverter in front of D. The scripts (a synthesis wrapper around the
-flow's synthesis script, the flop map and the choice in Python) are not
-committed, for the reason below.
+inverter in front of D. The scripts are ``flow/synth.tcl`` (a wrapper
+around the flow's synthesis script), ``flow/dff_map.v`` (the flop map) and
+``flow/flop_polarity.py`` (the choice); ``make synth FLOP_POLARITY=1`` runs
+them, and the flow leaves them out (``FLOP_POLARITY`` is 0), for the reason
+below. The committed scripts are those of ``polarity-2``, which names the
+registers from the elaborated RTL; ``pol-synth-1`` ran ``make synth
+FLOP_POLARITY=1`` with them: 81,068 synthesized cells, 12,651.5 um2, and
+``polarity: 13741 flops, 3734 keep the inverted value; inverters at ports,
+macros, gates and between flops: 5082 with every value kept, 125 as chosen;
+75 chosen flops keep their value because their register is not found by
+name in the RTL``.
 
 .. code-block:: text
 

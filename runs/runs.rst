@@ -643,3 +643,39 @@ Runs
      - opens: none on 7_route and 7_eco, the two clock nets on 7_eco_last
      - the last ECO round made Vt swaps only and routed nothing
      - tree-levers
+   * - vt-probe-1 (cand-1's first ECO database and extraction)
+     - OpenSTA read, no change
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,103 SLVT data cells, 10,690 of them with 40 ps of setup slack or more
+     - vt-recovery
+   * - vt-recovery-1 to vt-recovery-4 (swap session on the same database)
+     - ECO swap session alone
+     - +10.4 (run 2), +11.8 (run 4) at SS after the swaps
+     - 0.0
+     - +3.2 at FF, unchanged
+     - n/a
+     - n/a
+     - run 4 (72ff3ce): 10,695 SLVT cells to LVT, SLVT cells 13,395 -> 2,700; run 1 put whole tiers back, run 3 stopped
+     - vt-recovery
+   * - eco-wires-1, eco-wires-2 (cand-1's ECO databases)
+     - OpenDB read; repair session of 72ff3ce on the last round's swap database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the two clock nets lose their wires in both rounds' repair sessions; the new session names them for the route
+     - cause of cand-1's open nets
+     - vt-recovery
+   * - pol-synth-1 (make synth FLOP_POLARITY=1, the committed polarity scripts)
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 81,068 cells, 12,651.5 um2; 3,734 registers keep the inverted value
+     - flop-inverters
