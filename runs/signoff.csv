@@ -2,7 +2,7 @@ name,figure,value
 sca,bench_burst_cycles_per_vector,4
 sca,bench_cycles_per_vector,4
 sca,bench_hold_cycles_per_vector,4
-sca,cell_area_um2,13215.5
+sca,cell_area_um2,12943
 sca,core_area_um2,26206.2
 sca,die_area_um2,26920.4
 sca,excepted_endpoints,64
