@@ -679,3 +679,48 @@ Runs
      - n/a
      - 81,068 cells, 12,651.5 um2; 3,734 registers keep the inverted value
      - flop-inverters
+   * - vt-power-before, vt-power-after (cand-1's 7_eco.odb; vt-recovery-4's database)
+     - signoff run --only power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 104.86 mW before, 104.20 mW after the Vt recovery
+     - vt-recovery
+   * - release-1.3 (make signoff NUM_CORES=14 from a fresh clone of 72ff3ce)
+     - GDS, signoff run, project checks and views, 2 h 15 min; SIGNOFF FAIL on record alone (cell area 2.1% under the record)
+     - +10.2 at SS
+     - 0.0
+     - +3.3 at FF
+     - 0
+     - 0 router violations, 656,431 um; DRC, LVS, routing pass
+     - 92,487 cells, 1,719 hold buffers, 12,943 um2, 104.2 mW, SLVT 2.90%; views-check fails on the slow model (10.0 ps setup, 20.1 ps hold against the flat block)
+     - release-1.3
+   * - record-1.3 (signoff run --only placement --record on release-1.3's build)
+     - record renewed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cell area 13,215.5 -> 12,943 um2 in runs/signoff.csv (d8a8a91)
+     - release-1.3
+   * - signoff-7 (signoff run --release from d8a8a91 on release-1.3's build)
+     - every check
+     - +10.2 at SS
+     - 0.0
+     - +3.3 at FF
+     - 0
+     - as release-1.3
+     - SIGNOFF PASS, 29 passed
+     - release-1.3
+   * - bus-sdf-13 (make bus-sim-sdf on release-1.3's build)
+     - netlist simulation with SS delays on the bus cone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bus latency 2: PASS, 503 cycles of 265 bits
+     - release-1.3

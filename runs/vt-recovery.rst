@@ -116,8 +116,29 @@ would have been put back whole; it was stopped, and the tolerance went to
 Worst setup and hold are those of cand-1's own last round (+11.8 ps at SS,
 +3.2 ps at FF), with 2,700 SLVT cells of 92,620 (2.9%) in place of 13,396.
 The session took 304 s at 14 threads (cand-1's last swap session, 186 s).
-Power and sign-off were not run on these databases; the recovery's effect
-on power is read in the release run.
+
+Power: ``signoff run signoff/sca.toml --only power`` on cand-1's
+``7_eco.odb`` (``vt-power-before``) and on the database that
+``vt-recovery-4`` wrote (``vt-power-after``), the same wires, each with
+the check's own extraction and workload at TT. The cell sums are those of
+``power/instances.tsv``, macros' stated power left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``vt-power-before``
+     - ``vt-power-after``
+   * - power on the workload at TT (check's figure)
+     - 104.86 mW
+     - 104.20 mW
+   * - internal, switching, leakage (instances)
+     - 72.16, 17.55, 1.15 mW
+     - 71.66, 17.49, 1.05 mW
+
+The recovery saves 0.66 mW, three quarters of it internal power: the SLVT
+cells' own switching energy is higher than their LVT twins', and leakage at
+TT is small. No other sign-off check was run on these databases.
 
 The clock nets that cand-1 left open
 ------------------------------------
