@@ -221,7 +221,7 @@ eco-last: $(FLOW)/7_eco_last.odb
 $(FLOW)/8_final.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_eco_last.odb flow/finish.tcl flow/corners.tcl flow/sca_func.sdc)
 	$(ROUTE_ENV) $(call OPENROAD,8_final) flow/finish.tcl
 
-$(FLOW)/8_final.def: $(FLOW)/8_final.odb
+$(FLOW)/8_final.def $(FLOW)/8_final.spef: $(FLOW)/8_final.odb
 
 final: $(FLOW)/8_final.odb
 
@@ -236,35 +236,133 @@ $(FLOW)/klayout.lyt: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env)
 
 # The DEF has no recipe of its own, so make does not read its date again
 # after the final stage writes it; the GDS follows the final database too.
+STREAM_GDS = set -a && . ./$(FLOW)/route.env && set +a && GDS_ALLOW_EMPTY=fakeregfile_64x64 \
+	/usr/bin/time -f '$(2) %e s' -a -o $(FLOW)/times.txt \
+	klayout -zz -rd design_name=sca -rd in_def=$(1)/8_final.def -rd in_files="$$GDS_FILES" \
+	  -rd seal_file= -rd out_file=$(1)/8_final.gds -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/8_gds.log 2>&1 || { tail -20 $(1)/logs/8_gds.log; exit 1; }
+
 $(FLOW)/8_final.gds: $(FLOW)/8_final.odb $(FLOW)/8_final.def $(FLOW)/klayout.lyt
-	set -a && . ./$(FLOW)/route.env && set +a && GDS_ALLOW_EMPTY=fakeregfile_64x64 \
-	/usr/bin/time -f '8_gds %e s' -a -o $(FLOW)/times.txt \
-	klayout -zz -rd design_name=sca -rd in_def=$(FLOW)/8_final.def -rd in_files="$$GDS_FILES" \
-	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(FLOW)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW)/logs/8_gds.log 2>&1 || { tail -20 $(FLOW)/logs/8_gds.log; exit 1; }
+	$(call STREAM_GDS,$(FLOW),8_gds)
 
 gds: $(FLOW)/8_final.gds
 
+# ECO 1: REGISTER-FILE CLOCK GATES (release 1.4)
+# The frozen RTL with the patch eco/rtl.patch, in a copy under build/eco1.
+# eco/design.json names the copy for the level sca_eco1.
+ECO1_RTL := build/eco1/rtl
+ECO1     := $(BUILD)/sca_eco1
+
+FROZEN_RTL := $(sort $(wildcard rtl/*.sv))
+
+$(ECO1_RTL)/sca.sv: $(call hash,$(FROZEN_RTL) eco/rtl.patch)
+	rm -rf $(ECO1_RTL) && mkdir -p $(ECO1_RTL)
+	cp $(FROZEN_RTL) $(ECO1_RTL)/
+	patch -s -p1 -d $(dir $(ECO1_RTL)) < eco/rtl.patch
+
+.PHONY: eco1-rtl eco1-synth
+eco1-rtl: $(ECO1_RTL)/sca.sv
+
+# The patched RTL goes through the same synthesis, in a build folder of its
+# own. Its netlist is what equivalence and the RTL comparison judge the ECO's
+# final netlist against.
+$(ECO1)/1_synth.v: $(ECO1_RTL)/sca.sv $(call hash,flow/config.mk flow/synth.tcl flow/dff_map.v flow/flop_polarity.py)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO1)/synth RTL_DIR=$(ECO1_RTL) NUM_CORES=$(NUM_CORES)
+	cp $(ECO1)/synth/sca/1_synth.v $@
+
+eco1-synth: $(ECO1)/1_synth.v
+
+# ECO 1 LAYOUT
+# On release 1.3's final database and parasitics: the gates and the route of
+# the nets that they change (flow/eco1_gates.tcl, flow/eco_route.sh), then the
+# release flow's Vt swaps and repair on the extracted result and the route of
+# what they change, fill and GDS. Each session reads its database and
+# parasitics by fixed names in a folder of its own.
+ECO1_GATES  := $(ECO1)/gates
+ECO1_REPAIR := $(ECO1)/repair
+ECO1_ENV = $(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) \
+  ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
+  ECO_VT_RECOVERY_SLACK=$(ECO_VT_RECOVERY_SLACK)
+
+$(ECO1_GATES)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/8_final.odb $(FLOW)/8_final.spef flow/eco1_gates.tcl flow/macro_clock.tcl flow/eco_load.tcl flow/legalize.tcl flow/eco_route.tcl flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/sca_func.sdc) \
+  $(HASHES)/eco.settings
+	rm -rf $(ECO1_GATES) && mkdir -p $(ECO1_GATES)/reports $(ECO1_GATES)/logs
+	ln -s ../../sca/8_final.odb $(ECO1_GATES)/eco1_input.odb
+	ln -s ../../sca/8_final.spef $(ECO1_GATES)/7_route.spef
+	$(ECO1_ENV) FLOW_DIR=$(ECO1_GATES) ECO_INPUT=eco1_input.odb /usr/bin/time -f 'eco1_gates %e s' -a -o $(FLOW)/times.txt \
+	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(ECO1_GATES)/logs/eco1_gates.log flow/eco1_gates.tcl
+	$(ECO1_ENV) FLOW_DIR=$(ECO1_GATES) /usr/bin/time -f 'eco1_gates_route %e s' -a -o $(FLOW)/times.txt \
+	  bash flow/eco_route.sh
+
+$(ECO1)/7_gates.spef: $(call hash,$(FLOW)/stage.env $(ECO1_GATES)/7_eco.odb flow/extract.tcl)
+	$(STAGE_ENV) EXTRACT_DB=$(ECO1_GATES)/7_eco.odb EXTRACT_SPEF=$@ $(call OPENROAD,eco1_extract) flow/extract.tcl
+
+$(ECO1)/7_eco_last.odb: $(call hash,$(ECO1_GATES)/7_eco.odb $(ECO1)/7_gates.spef flow/eco_swap.tcl flow/eco.tcl) \
+  $(HASHES)/eco.settings
+	rm -rf $(ECO1_REPAIR) && mkdir -p $(ECO1_REPAIR)/reports $(ECO1_REPAIR)/logs
+	ln -s ../gates/7_eco.odb $(ECO1_REPAIR)/7_eco_input.odb
+	ln -s ../7_gates.spef $(ECO1_REPAIR)/7_route.spef
+	$(ECO1_ENV) FLOW_DIR=$(ECO1_REPAIR) ECO_INPUT=7_eco_input.odb /usr/bin/time -f 'eco1_swap %e s' -a -o $(FLOW)/times.txt \
+	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(ECO1_REPAIR)/logs/7_eco_swap.log flow/eco_swap.tcl
+	$(ECO1_ENV) FLOW_DIR=$(ECO1_REPAIR) ECO_INPUT=7_eco_swap.odb /usr/bin/time -f 'eco1_repair %e s' -a -o $(FLOW)/times.txt \
+	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(ECO1_REPAIR)/logs/7_eco_repair.log flow/eco.tcl
+	$(ECO1_ENV) FLOW_DIR=$(ECO1_REPAIR) /usr/bin/time -f 'eco1_repair_route %e s' -a -o $(FLOW)/times.txt \
+	  bash flow/eco_route.sh
+	mkdir -p $(ECO1)/reports $(ECO1)/logs
+	cat $(ECO1_GATES)/reports/7_eco.txt $(ECO1_REPAIR)/reports/7_eco.txt > $(ECO1)/reports/eco1.txt
+	mv $(ECO1_REPAIR)/7_eco.odb $@
+
+$(ECO1)/8_final.odb: $(call hash,$(ECO1)/7_eco_last.odb flow/finish.tcl)
+	$(ROUTE_ENV) FLOW_DIR=$(ECO1) /usr/bin/time -f 'eco1_final %e s' -a -o $(FLOW)/times.txt \
+	  openroad -exit -no_init -threads $(NUM_CORES) -log $(ECO1)/logs/8_final.log flow/finish.tcl
+
+$(ECO1)/8_final.def $(ECO1)/8_final.spef: $(ECO1)/8_final.odb
+
+$(ECO1)/klayout.lyt: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env)
+	set -a && . ./$(FLOW)/stage.env && . ./$(FLOW)/route.env && set +a && \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$KLAYOUT_TECH_FILE --output $@ \
+	  --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --reference-dir $(ECO1)
+
+$(ECO1)/8_final.gds: $(ECO1)/8_final.odb $(ECO1)/8_final.def $(ECO1)/klayout.lyt
+	$(call STREAM_GDS,$(ECO1),eco1_gds)
+
+.PHONY: eco1 eco1-gds
+eco1: $(ECO1)/8_final.odb
+eco1-gds: $(ECO1)/8_final.gds $(ECO1)/1_synth.v
+
 # OWN REPORTS
-# These read the final database as it stands and never rebuild it.
-.PHONY: loops design-report
+# These read the final database as it stands and never rebuild it. FINAL
+# names the folder of the final database: release 1.3's by default, ECO 1's
+# with FINAL=$(ECO1).
+FINAL ?= $(FLOW)
+
+.PHONY: loops design-report macro-clock
 
 loops:
-	$(ROUTE_ENV) REPORT_DB=$(FLOW)/8_final.odb REPORT_SPEF=$(FLOW)/8_final.spef REPORT_DIR=$(FLOW)/reports \
+	$(ROUTE_ENV) REPORT_DB=$(FINAL)/8_final.odb REPORT_SPEF=$(FINAL)/8_final.spef REPORT_DIR=$(FINAL)/reports \
 	  $(call OPENROAD,report_loops) flow/report_loops.tcl
 
 design-report:
-	$(ROUTE_ENV) REPORT_DB=$(FLOW)/8_final.odb REPORT_SPEF=$(FLOW)/8_final.spef REPORT_DIR=$(FLOW)/reports REPORT_CORNER=slow \
+	$(ROUTE_ENV) REPORT_DB=$(FINAL)/8_final.odb REPORT_SPEF=$(FINAL)/8_final.spef REPORT_DIR=$(FINAL)/reports REPORT_CORNER=slow \
 	  $(call OPENROAD,report_design_slow) flow/report_design.tcl
-	$(ROUTE_ENV) REPORT_DB=$(FLOW)/8_final.odb REPORT_SPEF=$(FLOW)/8_final.spef REPORT_DIR=$(FLOW)/reports REPORT_CORNER=fast \
+	$(ROUTE_ENV) REPORT_DB=$(FINAL)/8_final.odb REPORT_SPEF=$(FINAL)/8_final.spef REPORT_DIR=$(FINAL)/reports REPORT_CORNER=fast \
 	  $(call OPENROAD,report_design_fast) flow/report_design.tcl
+
+# The lead of each register file's clock pins over its bank's flops, their
+# slew and the hold at the macro inputs, at SS and FF.
+macro-clock:
+	$(ROUTE_ENV) REPORT_DB=$(FINAL)/8_final.odb REPORT_SPEF=$(FINAL)/8_final.spef REPORT_DIR=$(FINAL)/reports REPORT_CORNER=slow \
+	  $(call OPENROAD,report_macro_clock_slow) flow/report_macro_clock.tcl
+	$(ROUTE_ENV) REPORT_DB=$(FINAL)/8_final.odb REPORT_SPEF=$(FINAL)/8_final.spef REPORT_DIR=$(FINAL)/reports REPORT_CORNER=fast \
+	  $(call OPENROAD,report_macro_clock_fast) flow/report_macro_clock.tcl
 
 # CELLS AND POWER BY CLASS
 # Every instance of the final database with its class (flow/report_classes.tcl),
 # and the cells, area and power by class and flavor, from the per-instance
 # power of the sign-off run in SIGNOFF_DIR (flow/power_breakdown.py). These
 # read the database and the sign-off folder as they stand.
-CLASSES_DB  ?= $(FLOW)/8_final.odb
+CLASSES_DB  ?= $(FINAL)/8_final.odb
 CLASSES     ?= $(BUILD)/classes.csv
 SIGNOFF_DIR ?= build/signoff/sca
 
@@ -282,7 +380,7 @@ power-breakdown: classes
 hold-report:
 	$(ROUTE_ENV) REPORT_DB=$(FLOW)/6_cts.odb REPORT_DIR=$(FLOW)/reports/hold_cts \
 	  $(call OPENROAD,report_hold_cts) flow/report_hold_buffers.tcl
-	$(ROUTE_ENV) REPORT_DB=$(FLOW)/8_final.odb REPORT_SPEF=$(FLOW)/8_final.spef REPORT_DIR=$(FLOW)/reports/hold_final \
+	$(ROUTE_ENV) REPORT_DB=$(FINAL)/8_final.odb REPORT_SPEF=$(FINAL)/8_final.spef REPORT_DIR=$(FINAL)/reports/hold_final \
 	  $(call OPENROAD,report_hold_final) flow/report_hold_buffers.tcl
 
 # HAND-OFF VIEWS
@@ -290,11 +388,11 @@ hold-report:
 # model from a session with its own corner's libraries only. The models are
 # written from the hand-off SDC, so the SDC sessions come first. The GDS and
 # the SPEF are copies.
-VIEW_DIR ?= $(FLOW)/views
-VIEW_ENV = $(ROUTE_ENV) VIEW_DB=$(FLOW)/8_final.odb VIEW_SPEF=$(FLOW)/8_final.spef VIEW_DIR=$(VIEW_DIR)
+VIEW_DIR ?= $(FINAL)/views
+VIEW_ENV = $(ROUTE_ENV) VIEW_DB=$(FINAL)/8_final.odb VIEW_SPEF=$(FINAL)/8_final.spef VIEW_DIR=$(VIEW_DIR)
 
 .PHONY: views views-check
-views: gds
+views: $(FINAL)/8_final.gds
 	$(VIEW_ENV) VIEW=lef $(call OPENROAD,views_lef) flow/views.tcl
 	$(VIEW_ENV) VIEW=netlist $(call OPENROAD,views_netlist) flow/views.tcl
 	$(VIEW_ENV) VIEW=sdc VIEW_MODE=func $(call OPENROAD,views_sdc_func) flow/views.tcl
@@ -302,8 +400,8 @@ views: gds
 	$(VIEW_ENV) VIEW=liberty VIEW_CORNER=slow $(call OPENROAD,views_slow) flow/views.tcl
 	$(VIEW_ENV) VIEW=liberty VIEW_CORNER=typical $(call OPENROAD,views_typical) flow/views.tcl
 	$(VIEW_ENV) VIEW=liberty VIEW_CORNER=fast $(call OPENROAD,views_fast) flow/views.tcl
-	cp $(FLOW)/8_final.spef $(VIEW_DIR)/sca.spef
-	cp $(FLOW)/8_final.gds $(VIEW_DIR)/sca.gds
+	cp $(FINAL)/8_final.spef $(VIEW_DIR)/sca.spef
+	cp $(FINAL)/8_final.gds $(VIEW_DIR)/sca.gds
 
 # READ-BACK OF THE VIEWS
 # This reads the views as they stand and never rebuilds them.
@@ -314,7 +412,7 @@ views-check:
 # Everything from a clean checkout to GDS, then the command and the own
 # checks on the final layout. It takes hours and runs outside CI.
 .PHONY: signoff
-signoff: gds
+signoff: gds eco1-rtl
 	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) bash flow/signoff.sh
 
 # CHECKS
@@ -341,13 +439,13 @@ BUS_SDF_DIR ?= build/bus_sim_sdf
 
 .PHONY: bus-sim-sdf
 bus-sim-sdf:
-	$(STAGE_ENV) python3 flow/bus_sim_sdf.py --database $(FLOW)/8_final.odb --spef $(FLOW)/8_final.spef \
+	$(STAGE_ENV) python3 flow/bus_sim_sdf.py --database $(FINAL)/8_final.odb --spef $(FINAL)/8_final.spef \
 	  --work $(BUS_SDF_DIR)
 
 # UNIT MAP
 # A README-size picture of the unit regions, macro columns and pin edges. It
 # reads the database as it stands and never rebuilds it.
-UNIT_DB   ?= $(FLOW)/8_final.odb
+UNIT_DB   ?= $(FINAL)/8_final.odb
 UNIT_DUMP ?= $(BUILD)/unit_map.csv
 UNIT_MAP  ?= $(BUILD)/unit_map.png
 
@@ -363,14 +461,16 @@ clean:
 # Icarus notes on the kit's specify blocks and on constant selects go to a log,
 # which is printed only when the compile fails.
 RESET_SIM_DIR ?= build/reset_sim
-RESET_SIM_RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])'))
+DESIGN_JSON   ?= design.json
+RESET_SIM_CELLS ?=
+RESET_SIM_RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])'))
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: reset-sim
 reset-sim:
 	@mkdir -p $(RESET_SIM_DIR)
 	iverilog -g2012 -s sca_reset_tb -o $(RESET_SIM_DIR)/sca_reset_tb.vvp tb/sca_reset_tb.sv $(RESET_SIM_RTL) \
-	  sim/fakeregfile_64x64.sv $(KIT_SEQ_MODEL) 2> $(RESET_SIM_DIR)/iverilog.log || { cat $(RESET_SIM_DIR)/iverilog.log; exit 1; }
+	  sim/fakeregfile_64x64.sv $(RESET_SIM_CELLS) $(KIT_SEQ_MODEL) 2> $(RESET_SIM_DIR)/iverilog.log || { cat $(RESET_SIM_DIR)/iverilog.log; exit 1; }
 	timeout 600 vvp -n $(RESET_SIM_DIR)/sca_reset_tb.vvp
 
 # SCAN SHIFT SIMULATION
@@ -378,13 +478,14 @@ reset-sim:
 # stands and never rebuilds it.
 SCAN_SIM_DIR  ?= build/scan_sim
 SCAN_DATABASE ?= 5_place
+SCAN_DB       ?= $(FLOW)/$(SCAN_DATABASE).odb
 # The scan stage writes the chains; the tree stage orders them again
 # (scan_chains_cts.txt), which databases from the tree stage on carry.
 SCAN_CHAINS   ?= $(FLOW)/scan_chains.txt
 
 .PHONY: scan-sim
 scan-sim:
-	$(STAGE_ENV) python3 flow/scan_sim.py --chains $(SCAN_CHAINS) --database $(FLOW)/$(SCAN_DATABASE).odb \
+	$(STAGE_ENV) python3 flow/scan_sim.py --chains $(SCAN_CHAINS) --database $(SCAN_DB) \
 	  --work $(SCAN_SIM_DIR)
 
 # DOWNLINK BUS SIMULATION
@@ -393,4 +494,4 @@ BUS_SIM_DIR ?= build/bus_sim
 
 .PHONY: bus-sim
 bus-sim:
-	$(STAGE_ENV) python3 flow/bus_sim.py --database $(FLOW)/8_final.odb --work $(BUS_SIM_DIR)
+	$(STAGE_ENV) python3 flow/bus_sim.py --database $(FINAL)/8_final.odb --work $(BUS_SIM_DIR)

@@ -191,3 +191,58 @@ Both changed the architecture and are fixed in the specification.
        needs a synchronizer stage that resolves late, which neither the
        simulation nor static timing shows, so the fix rests on the flop count
        above and the minimum reset pulse widths of the interface.
+
+Findings on ECO 1
+-----------------
+
+These findings are on the plan of ECO 1, the register-file clock gates of
+release 1.4, and each was fixed in the plan before the ECO was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R12
+     - The first plan fed each gate from the net that drives its macro pin,
+       the macro's BUFx4 at a tree tap up to 45 um away, and changed nothing
+       else. An ICGx1 into the 25 fF pin adds 65.6 ps at FF and 143.6 ps at
+       SS, while the buffer, with 45 fF less load, gains 27 and 58 ps. The
+       macro clock then arrives 28 to 38 ps later at FF and 73 to 84 ps later
+       at SS. At FF the data at the macro inputs changes 29 to 54 ps after the
+       macro's edge, where about 63 ps are needed, and all 546 driven pins
+       miss hold by 10 to 35 ps. At SS the loop from the macro to R1 falls
+       from +98.9 ps to about +8 to +19 ps.
+     - high
+     - The two gates replace the macro's buffer on the same tap net, each
+       driving one pin, and are ICGx4 cells. Into the pin and 45 um of wire
+       an ICGx4 takes 33 ps at FF and 69 ps at SS, against 52 and 109 ps for
+       the BUFx4. The tap is chosen again for the gate's delay, so that the
+       pins lead their bank's flops by about 40 ps at SS and FF.
+     - Run record of release 1.4, with the lead of both clock pins of every
+       macro at SS and FF before and after the ECO, hold at FF in the
+       sign-off of level ``sca_eco1``, and ``make loops`` on the ECO's
+       database
+   * - R13
+     - An ICGx1 into the 25 fF pin gives the macro clock an edge of 133 ps at
+       FF and 291 ps at SS. The macro is characterised for clock slews of 9
+       to 227 ps, and the gate reaches its own limit of 320 ps with only
+       2.5 fF of wire.
+     - low
+     - The ICGx4 of R12.
+     - Slew at every macro clock pin at SS, in the electrical check of the
+       sign-off of ``sca_eco1`` and in the run record of release 1.4
+   * - R14
+     - ``sca_acc_bank`` connects ``u_ram`` by port name, so a ``test_mode``
+       input added to ``sca_ram_64x64`` alone is left open. The test enable
+       of the gates floats (z in RTL, undriven in the netlist) and the
+       structure check fails. Tying it low instead would make the macro
+       clocks in shift depend on scan data.
+     - low
+     - The RTL patch also connects the bank's ``test_mode`` to ``u_ram``.
+     - Structure in the sign-off of ``sca_eco1``, and the scan shift
+       simulation on the ECO's netlist

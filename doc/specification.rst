@@ -308,6 +308,53 @@ select, so it sees every update issued before it.
 An update either adds its operand or writes it. Power banks add in four 16-bit
 unsigned saturating lanes and covariance banks in two 32-bit wrapping lanes.
 
+Register-file clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.4 both clocks of every macro are gated. In release 1.3 the two
+clock pins of the seven macros toggled in every cycle and took 46.3 of the
+block's 104.2 mW on the workload at TT. In that workload the read enable
+(``ren_in``) is high in 52% of cycles in the covariance banks and 31% in the
+power banks, and the write enable (``wen_in``) in 52% and 42%. Gating each pin
+with its own enable is estimated to save about 26 mW. The goal of release 1.4
+is at most 82.0 mW on the same workload at TT.
+
+``sca_ram_64x64`` holds two gates, each driving one macro clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - macro pin
+     - enable
+     - register in ``sca_acc_bank``
+   * - ``u_read_gate``
+     - ``rclk``
+     - ``read_enable``
+     - ``issue_read_enable``
+   * - ``u_write_gate``
+     - ``wclk``
+     - ``write_enable``
+     - ``r1_write``
+
+The test enable of both gates is ``test_mode``, as for every other clock gate,
+and ``sca_acc_bank`` connects its ``test_mode`` to ``u_ram``. Each gate is an
+``ICGx4_ASAP7_75t_L`` in the wrapper ``sca_macro_clock_gate``. The macro clock
+pin and its wire load the gate with about 25 fF, and the x1 cell of
+``sca_clock_gate`` would give the pin a slower edge than the macro is
+characterised for.
+
+The gates change no value that the bank samples. The macro does nothing on a
+clock edge whose enable is low, so only edges that it ignores are removed. It
+holds ``rdata_out`` until its next read, and the bank takes the macro's data
+only in the cycle after a read, through a forwarding select that is set by
+that read. The bank therefore behaves as in release 1.3, cycle for cycle.
+
+The frozen RTL is not changed. The gates come as a patch to a copy of it, and
+the change is built as an ECO on the routed database of release 1.3 and signed
+off as the level ``sca_eco1``. The place of the gates on the tree is given
+under Clock tree.
+
 Bank ports by phase
 -------------------
 
@@ -530,7 +577,8 @@ Chains are split by domain and balanced. ASAP7's scan flop has only an inverted
 output, so chains invert. ``scan_out`` is gated by ``scan_en``, so it is
 constant in functional mode. Register groups with a common enable are clocked
 through ``sca_clock_gate`` (an ICG cell) whose test enable is ``test_mode``.
-The SRAM clocks are not gated.
+From release 1.4 the macro clocks are gated as well, under the same test
+enable (Register-file clock gates).
 
 Sizing
 ------
@@ -818,6 +866,12 @@ Note that the fastest drivers keep only 4 ps (67 less 63 ps, from the same
 estimate), before OCV on the clock at FF.
 A macro input that still misses hold gets a copy of R1 for itself, and the
 delay cells go on that copy instead of the loop.
+
+Up to release 1.3 the two clock pins of a macro hang on a BUFx4 of their
+own, driven from the tree tap chosen for that macro. In release 1.4 the
+macro's two clock gates take the place of this buffer, each driving one pin
+from a tap chosen again for the delay of the gate, so that the pins still lead
+their bank's flops by about 40 ps at SS and at FF.
 
 The ``hclk`` root is at the east edge, next to the AHB-Lite pins. Its tree
 serves the slave and its half of the handshake, and its port registers are
