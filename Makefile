@@ -169,7 +169,7 @@ SETTINGS_eco = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_MARGIN) $
 $(FLOW)/7_route.spef: $(call hash,$(FLOW)/stage.env $(FLOW)/7_route.odb flow/extract.tcl)
 	$(STAGE_ENV) EXTRACT_DB=$(FLOW)/7_route.odb EXTRACT_SPEF=$@ $(call OPENROAD,7_extract) flow/extract.tcl
 
-$(FLOW)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_route.odb $(FLOW)/7_route.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
+$(FLOW)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_route.odb $(FLOW)/7_route.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route_held.py flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
   $(HASHES)/eco.settings
 	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) ECO_INPUT=7_route.odb ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) \
@@ -201,7 +201,7 @@ ECO_LAST_ENV = $(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) FLOW_DIR=$(FLOW)/eco_last \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
   ECO_VT_RECOVERY_SLACK=$(ECO_VT_RECOVERY_SLACK)
 
-$(FLOW)/7_eco_last.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_eco.odb $(FLOW)/7_eco.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
+$(FLOW)/7_eco_last.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_eco.odb $(FLOW)/7_eco.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route_held.py flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
   $(HASHES)/eco.settings
 	rm -rf $(FLOW)/eco_last && mkdir -p $(FLOW)/eco_last/reports $(FLOW)/eco_last/logs
 	ln -s ../7_eco.odb $(FLOW)/eco_last/7_eco_input.odb
@@ -285,7 +285,7 @@ ECO1_ENV = $(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
   ECO_VT_RECOVERY_SLACK=$(ECO_VT_RECOVERY_SLACK)
 
-$(ECO1_GATES)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/8_final.odb $(FLOW)/8_final.spef flow/eco1_gates.tcl flow/macro_clock.tcl flow/eco_load.tcl flow/legalize.tcl flow/eco_route.tcl flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/sca_func.sdc) \
+$(ECO1_GATES)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/8_final.odb $(FLOW)/8_final.spef flow/eco1_gates.tcl flow/macro_clock.tcl flow/eco_load.tcl flow/legalize.tcl flow/eco_route.tcl flow/eco_route_held.py flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/sca_func.sdc) \
   $(HASHES)/eco.settings
 	rm -rf $(ECO1_GATES) && mkdir -p $(ECO1_GATES)/reports $(ECO1_GATES)/logs
 	ln -s ../../sca/8_final.odb $(ECO1_GATES)/eco1_input.odb
@@ -298,7 +298,7 @@ $(ECO1_GATES)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)
 $(ECO1)/7_gates.spef: $(call hash,$(FLOW)/stage.env $(ECO1_GATES)/7_eco.odb flow/extract.tcl)
 	$(STAGE_ENV) EXTRACT_DB=$(ECO1_GATES)/7_eco.odb EXTRACT_SPEF=$@ $(call OPENROAD,eco1_extract) flow/extract.tcl
 
-$(ECO1)/7_eco_last.odb: $(call hash,$(ECO1_GATES)/7_eco.odb $(ECO1)/7_gates.spef flow/eco_swap.tcl flow/eco.tcl) \
+$(ECO1)/7_eco_last.odb: $(call hash,$(ECO1_GATES)/7_eco.odb $(ECO1)/7_gates.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route_held.py flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
   $(HASHES)/eco.settings
 	rm -rf $(ECO1_REPAIR) && mkdir -p $(ECO1_REPAIR)/reports $(ECO1_REPAIR)/logs
 	ln -s ../gates/7_eco.odb $(ECO1_REPAIR)/7_eco_input.odb

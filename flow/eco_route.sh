@@ -4,8 +4,10 @@
 # it where the ECO changed no cell's footprint or place (Vt swaps alone keep
 # every wire).
 #
-# The route takes the changed nets alone and keeps every other wire
-# (flow/eco_route.tcl says how). Where an attempt stops on a pin without
+# The route takes the changed nets alone and keeps every other wire, first
+# with every other net held as special wiring (flow/eco_route_held.py), then,
+# where that fails, with the other nets' guides cleared (flow/eco_route.tcl
+# says how). Where an attempt stops on a pin without
 # access point (DRT-1231), the next one routes that pin's net again too; each
 # attempt starts from the same database, so a run repeats. After three such
 # attempts, or where an attempt ends with violations, a last attempt routes
@@ -22,6 +24,21 @@ if [ "$(cat "$FLOW_DIR/7_eco_nets.txt")" = 0 ]; then
   cp "$FLOW_DIR/7_eco_placed.odb" "$FLOW_DIR/7_eco.odb"
   exit 0
 fi
+
+# HELD ROUTE
+# The changed nets are routed with every other net held as special wiring
+# (flow/eco_route_held.py), so that the router rips up no routed net. Where
+# that ends with violations or stops, the attempts below follow.
+log=$FLOW_DIR/logs/7_eco_route_held.log
+start=$(date +%s)
+if openroad -python -exit -threads "$NUM_CORES" flow/eco_route_held.py >"$log" 2>&1; then
+  echo "eco route: the held route took $(( $(date +%s) - start )) s" | tee -a "$report"
+  python3 flow/compare_wires.py "$FLOW_DIR/7_eco_route_before.def" "$FLOW_DIR/7_eco_route_after.def" \
+    --list "$FLOW_DIR/reports/7_eco_route_nets.txt" | tee -a "$report"
+  rm -f "$FLOW_DIR/7_eco_route_before.def" "$FLOW_DIR/7_eco_route_after.def"
+  exit 0
+fi
+echo "eco route: the held route failed after $(( $(date +%s) - start )) s (see $log)" | tee -a "$report"
 
 pins=""
 attempt=1
