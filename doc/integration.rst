@@ -268,13 +268,68 @@ Timing models
 Each model comes from a session with only its own corner's libraries, from
 the functional SDC and the extracted parasitics. It carries:
 
-- setup and hold constraints from each data input to ``clk`` or ``hclk``
-- clock-to-output delays and output transitions against the output load
+- setup and hold constraints from each data input to ``clk`` or ``hclk``, as
+  tables over the transition at that input
+- clock-to-output delays and output transitions against the output load, as
+  a late arc and, for each edge, an early arc
 - a combinational arc from ``s_ahb_hresetn`` to ``s_ahb_hreadyout`` and
-  ``s_ahb_hresp``
+  ``s_ahb_hresp`` over the input transition and the output load, also late
+  and early
 - the insertion of ``clk`` and ``hclk`` as minimum and maximum clock tree
   paths
 - the pin capacitances, and ``VDD`` and ``VSS`` as supply pins
+
+The chip times each data input at the transition that its own driver gives
+at the pin. ``write_timing_model`` takes every arc from a data input at one
+transition set on that input, and it sets the port loads aside while it
+works. The specified BUFx2_ASAP7_75t_L would then see only the block's own
+pin and give too sharp an edge, so the model SDC keeps no
+``set_driving_cell``. We write the model once for each transition of the
+kit's constraint tables (5, 10, 20, 40, 80, 160 and 320 ps) and merge the
+arcs from the data inputs into tables over that transition. The other arcs
+come from the 5 ps model. Over the whole range they moved by 0.3 ps at most
+(SS, views-dev run on release 1.3's database).
+
+``write_timing_model`` gives every arc to an output the late path only. We
+add an early arc for each edge, which is the late table moved by the early
+minus the late path delay at the block's own output load (the SDC's 5 fF)
+and a 5 ps input transition. OpenSTA keeps both arcs and times setup on the
+later and hold on the earlier. The early arcs keep the late output
+transitions.
+
+The seven writes make a model session take 140 to 160 s on 4 threads,
+against about 45 s for a session with one write (views-dev run on release
+1.3's database).
+
+At the budget ports the models now follow flat timing without derates. The
+table gives model minus flat slack in ps, before from ``make views-check`` on
+release 1.3's views and after from the views-dev run on the same database.
+A positive figure means the model is optimistic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - corner
+     - ``s_axis_srs_tuser[1]`` setup
+     - ``s_axis_srs_tuser[1]`` hold
+     - ``cov_tdata[7]`` setup
+     - ``cov_tdata[7]`` hold
+   * - SS
+     - 10.0 before, 0.2 after
+     - -8.0 before, 0.3 after
+     - 0.2 before, 0.2 after
+     - 20.1 before, -0.2 after
+   * - TT
+     - 5.9 before, 0.1 after
+     - -5.7 before, 0.2 after
+     - 0.2 before, 0.2 after
+     - 14.0 before, -0.2 after
+   * - FF
+     - 3.8 before, 0.0 after
+     - -3.9 before, 0.1 after
+     - 0.2 before, 0.2 after
+     - 10.5 before, -0.2 after
 
 It leaves out:
 
@@ -285,13 +340,12 @@ It leaves out:
   and ``hclk``. The SDC's BUFx2_ASAP7_75t_L on ``clk`` would have added about
   58 ps at SS and 24 ps at FF to every arc (route-7), and the chip's own driver takes
   its place.
-- The input transition. The constraints are single values taken at an ideal
-  edge on each input. Behind the specified BUFx2_ASAP7_75t_L the model was
-  7.4 ps optimistic for setup and 6.6 ps pessimistic for hold at an SRS
-  input at SS (release-1.1).
-- The early output paths. The clock-to-output arcs are the late paths, and
-  hold at an output uses them as well. On release-1.1 this made the model
-  17.4 ps optimistic for hold at a covariance output at SS.
+- The net behind an input. The model starts each input net with an ideal
+  edge at the pin, and the chip's driver sees the net only as a lumped
+  capacitance. On a long net part of the wire delay is then counted twice.
+  At ``scan_in[5]``, whose net holds 18 fF, the model read up to 9.5 ps more
+  hold slack and 8.8 ps less setup slack than flat timing (SS and TT,
+  views-dev run on release 1.3's database).
 - Scan shift. The models are in functional mode, so ``scan_en``,
   ``test_mode`` and ``scan_out`` have no arcs. Shift timing uses the netlist
   with ``sca_shift.sdc``.

@@ -26,10 +26,9 @@ BUDGET_INPUTS = "s_axis_srs_*"
 BUDGET_OUTPUTS = "cov_*"
 
 # A model slack may differ from the flat slack without derates by this much.
-# The model's constraints are scalars taken at an ideal input transition, so
-# the first cells behind an input see a sharper edge than behind the driver
-# of the SDC. Its output arcs are the late paths only, which hold at an
-# output also uses.
+# The model reads its constraints from tables over the input transition and
+# its early output arcs are shifted at the block's own load, so a difference
+# comes from the chip's transition or load falling between those points.
 BUDGET_TOLERANCE = {"setup": 10.0, "hold": 20.0}
 
 # OpenSTA notes the timing groups on output pins of the kit's libraries at
