@@ -187,7 +187,12 @@ dict for {name file} $files {
   set buffer [dict get $file buffer]
   lassign [$buffer getLocation] x y
   foreach pin {rclk wclk} gate_name {u_read_gate u_write_gate} net_name {read_clk write_clk} {
-    set gate [odb::dbInst_create $block $gate_master $prefix/u_ram/$gate_name/u_icg]
+    # The gates join the wrapper's module of the hierarchical netlist, as
+    # repair buffers do. Made at the top with a path for a name, a gate is
+    # found by no lookup through the hierarchy, and reading the SPEF then
+    # left its pins out of the parasitics (eco1-dev-3).
+    set gate [odb::dbInst_create $block $gate_master $prefix/u_ram/$gate_name]
+    [$macro getModule] addInst $gate
     set net [odb::dbNet_create $block $prefix/u_ram/$net_name]
     $net setSigType CLOCK
     [$macro findITerm $pin] disconnect
