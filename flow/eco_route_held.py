@@ -30,24 +30,27 @@ def main():
 
     design.evalTclString(f"write_def {flow_dir}/7_eco_route_before.def")
 
-    # HELD NETS
-    # Each routed net gets a special copy of its wiring and is marked special.
-    # Its own wire is detached for the route, since the router removes the
-    # plain wires of special nets when it writes its result back.
-    held = []
-    to_route = 0
-    for net in block.getNets():
-        if net.isSpecial():
-            continue
-        wire = net.getWire()
-        if wire is None:
-            if net.getGuides():
-                to_route += 1
-            continue
-        guides = [(g.getLayer(), g.getViaLayer(), g.getBox(), g.isCongested(), g.isJumper(),
-                   g.isConnectedToTerm()) for g in net.getGuides()]
-        net.clearGuides()
-        special = odb.dbSWire_create(net, "ROUTED")
+    # NETS ON THE CHANGED CELLS
+    # A held wire is never moved, and the router does not check it against
+    # the cells, so a routed net whose M1 or V1 shapes lie on a new or moved
+    # cell would stay shorted to it (LVS on eco1-dev-4: net2872 into the new
+    # read gate of u_cov_bank[0]). Such nets are routed again with the
+    # changed nets, from their own guides.
+    # The changed cells are those with every signal pin on a net to route,
+    # since the ECO sessions take the wires of every net on a new, resized or
+    # moved cell.
+    margin = block.micronsToDbu(0.1)
+    cell_boxes = []
+    for inst in block.getInsts():
+        nets = [iterm.getNet() for iterm in inst.getITerms()
+                if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND")]
+        if nets and all(net.getWire() is None and not net.isSpecial() for net in nets):
+            box = inst.getBBox()
+            cell_boxes.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+
+    # Each shape as (via or None, x, y, layer, box, boxes on M1 and V1).
+    def wire_shapes(wire):
+        shapes = []
         paths = odb.dbWirePathItr()
         paths.begin(wire)
         path = odb.dbWirePath()
@@ -57,19 +60,60 @@ def main():
                 shape = step.shape
                 if shape.isVia():
                     x, y = shape.getViaXY()
-                    via = shape.getTechVia()
-                    if via is not None:
-                        odb.dbSBox_create(special, via, x, y, "NONE")
-                    else:
-                        odb.dbSBox_create(special, shape.getVia(), x, y, "NONE")
+                    via = shape.getTechVia() or shape.getVia()
+                    low = [(x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+                           for box in via.getBoxes()
+                           if box.getTechLayer().getName() in ("M1", "V1")]
+                    shapes.append((via, x, y, None, None, low))
                 else:
-                    box = shape.getBox()
-                    odb.dbSBox_create(special, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(),
-                                      box.yMax(), "NONE")
+                    layer = shape.getTechLayer()
+                    box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                    shapes.append((None, 0, 0, layer, box, [box] if layer.getName() == "M1" else []))
+        return shapes
+
+    def on_cells(shapes):
+        for shape in shapes:
+            for bx0, by0, bx1, by1 in shape[5]:
+                if any(bx1 >= x0 and bx0 <= x1 and by1 >= y0 and by0 <= y1 for x0, y0, x1, y1 in cell_boxes):
+                    return True
+        return False
+
+    # HELD NETS
+    # Each routed net gets a special copy of its wiring and is marked special.
+    # Its own wire is detached for the route, since the router removes the
+    # plain wires of special nets when it writes its result back.
+    held = []
+    on_changed = []
+    to_route = 0
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        wire = net.getWire()
+        if wire is None:
+            if net.getGuides():
+                to_route += 1
+            continue
+        shapes = wire_shapes(wire)
+        if on_cells(shapes):
+            odb.dbWire_destroy(wire)
+            on_changed.append(net.getName())
+            to_route += 1
+            continue
+        guides = [(g.getLayer(), g.getViaLayer(), g.getBox(), g.isCongested(), g.isJumper(),
+                   g.isConnectedToTerm()) for g in net.getGuides()]
+        net.clearGuides()
+        special = odb.dbSWire_create(net, "ROUTED")
+        for via, x, y, layer, box, low in shapes:
+            if via is not None:
+                odb.dbSBox_create(special, via, x, y, "NONE")
+            else:
+                odb.dbSBox_create(special, layer, *box, "NONE")
         wire.detach()
         net.setSpecial()
         held.append((net, wire, guides))
-    report(f"eco route held: {to_route} nets to route, {len(held)} routed nets held as special wiring")
+    report(f"eco route held: {to_route} nets to route, {len(on_changed)} of them routed nets with wires on"
+           f" the {len(cell_boxes)} changed cells ({', '.join(on_changed) if on_changed else 'none'}),"
+           f" {len(held)} routed nets held as special wiring")
 
     # DETAILED ROUTE
     # The access points that the route stage stored stay on the pins of the
