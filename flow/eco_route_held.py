@@ -32,23 +32,40 @@ def main():
 
     # NETS ON THE CHANGED CELLS
     # A held wire is never moved, and the router does not check it against
-    # the cells, so a routed net whose M1 or V1 shapes lie on a new or moved
-    # cell would stay shorted to it (LVS on eco1-dev-4: net2872 into the new
-    # read gate of u_cov_bank[0]). Such nets are routed again with the
-    # changed nets, from their own guides.
-    # The changed cells are those with every signal pin on a net to route,
-    # since the ECO sessions take the wires of every net on a new, resized or
-    # moved cell.
+    # the cells, so a routed net with a shape on a new or moved cell's pins or
+    # obstructions would stay shorted to it (LVS on eco1-dev-4 and
+    # eco1-dev-5: net2872 over the M2 clock pin of the new read gate of
+    # u_cov_bank[0]). Such nets are routed again with the changed nets, from
+    # their own guides. The changed cells are those with every signal pin on
+    # a net to route, since the ECO sessions take the wires of every net on a
+    # new, resized or moved cell.
     margin = block.micronsToDbu(0.1)
-    cell_boxes = []
+    cell_shapes = {}
+    cell_count = 0
     for inst in block.getInsts():
         nets = [iterm.getNet() for iterm in inst.getITerms()
                 if iterm.getNet() is not None and iterm.getSigType() not in ("POWER", "GROUND")]
-        if nets and all(net.getWire() is None and not net.isSpecial() for net in nets):
-            box = inst.getBBox()
-            cell_boxes.append((box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin))
+        if not nets or not all(net.getWire() is None and not net.isSpecial() for net in nets):
+            continue
+        cell_count += 1
+        master = inst.getMaster()
+        boxes = list(master.getObstructions())
+        for mterm in master.getMTerms():
+            if mterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for mpin in mterm.getMPins():
+                boxes.extend(mpin.getGeometry())
+        transform = inst.getTransform()
+        for box in boxes:
+            corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+            for corner in corners:
+                transform.apply(corner)
+            xs = sorted(corner.x() for corner in corners)
+            ys = sorted(corner.y() for corner in corners)
+            cell_shapes.setdefault(box.getTechLayer().getName(), []).append(
+                (xs[0] - margin, ys[0] - margin, xs[1] + margin, ys[1] + margin))
 
-    # Each shape as (via or None, x, y, layer, box, boxes on M1 and V1).
+    # Each shape as (via or None, x, y, layer, box, boxes by layer name).
     def wire_shapes(wire):
         shapes = []
         paths = odb.dbWirePathItr()
@@ -61,21 +78,22 @@ def main():
                 if shape.isVia():
                     x, y = shape.getViaXY()
                     via = shape.getTechVia() or shape.getVia()
-                    low = [(x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
-                           for box in via.getBoxes()
-                           if box.getTechLayer().getName() in ("M1", "V1")]
-                    shapes.append((via, x, y, None, None, low))
+                    parts = [(box.getTechLayer().getName(),
+                              (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+                             for box in via.getBoxes()]
+                    shapes.append((via, x, y, None, None, parts))
                 else:
                     layer = shape.getTechLayer()
                     box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-                    shapes.append((None, 0, 0, layer, box, [box] if layer.getName() == "M1" else []))
+                    shapes.append((None, 0, 0, layer, box, [(layer.getName(), box)]))
         return shapes
 
     def on_cells(shapes):
         for shape in shapes:
-            for bx0, by0, bx1, by1 in shape[5]:
-                if any(bx1 >= x0 and bx0 <= x1 and by1 >= y0 and by0 <= y1 for x0, y0, x1, y1 in cell_boxes):
-                    return True
+            for layer, (bx0, by0, bx1, by1) in shape[5]:
+                for x0, y0, x1, y1 in cell_shapes.get(layer, ()):
+                    if bx1 >= x0 and bx0 <= x1 and by1 >= y0 and by0 <= y1:
+                        return True
         return False
 
     # HELD NETS
@@ -112,7 +130,7 @@ def main():
         net.setSpecial()
         held.append((net, wire, guides))
     report(f"eco route held: {to_route} nets to route, {len(on_changed)} of them routed nets with wires on"
-           f" the {len(cell_boxes)} changed cells ({', '.join(on_changed) if on_changed else 'none'}),"
+           f" the {cell_count} changed cells ({', '.join(on_changed) if on_changed else 'none'}),"
            f" {len(held)} routed nets held as special wiring")
 
     # DETAILED ROUTE
