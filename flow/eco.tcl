@@ -48,9 +48,14 @@ proc setup_short {} {
 proc hold_short {} {
   return [expr {[eco_worst_slack min] < $::env(ECO_HOLD_MARGIN)}]
 }
+# The kit's delay cells are for hold alone. On eco1-dev-5 repair_design
+# split a test-enable net that the clock gates had taken over its fanout
+# limit with an HB3xp67, which drove 24 gates' SE pins at 1 ns of slew.
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
   repair_design -max_utilization 75
 }
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 if {[setup_short]} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffer_removal -max_utilization 75
 }
