@@ -65,25 +65,26 @@ which is 21 mV at 0.7 V. The share is measured from the M9 pins at the typical
 corner, with the power of the sustained workload. The specification's
 requirements assume 2 mW per register-file macro. Our analysis is stricter,
 because it counts the register file's own Liberty power on its two clock pins
-(about 6.7 mW a macro at 1228.8 MHz) and adds the specified 2 mW on top. The
-chip's drop down to the M9 pins adds to the block's share, so the chip's grid
-must stay within the rest of the chip's budget.
+and adds the specified 2 mW on top. Up to release 1.3 both pins switch in
+every cycle (about 6.7 mW a macro at 1228.8 MHz). From release 1.4 each pin
+has a clock gate under the bank's read or write enable, so it switches only
+in the cycles that read or write, and the seven macros take 21.1 mW by
+Liberty on the workload instead of 47.4 mW. The chip's drop down to the M9
+pins adds to the block's share, so the chip's grid must stay within the rest
+of the chip's budget.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
-     - run
-   * - static drop on ``VDD``
-     - 2.70% (18.9 mV)
-     - release-1.1
-   * - static drop on ``VSS``
-     - 2.72% (19.1 mV)
-     - release-1.1
+     - release 1.3
+     - release 1.4 (ECO 1, not signed off)
+   * - static drop on the worse rail
+     - 2.72% (19.0 mV), release-1.3
+     - 1.68% (11.7 mV), eco1-dev-5
    * - power on the sustained workload at TT
-     - 105.1 mW
-     - release-1.1
+     - 104.2 mW, release-1.3
+     - 77.9 mW, eco1-dev-5
 
 Clocks
 ------

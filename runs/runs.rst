@@ -724,3 +724,93 @@ Runs
      - n/a
      - bus latency 2: PASS, 503 cycles of 265 bits
      - release-1.3
+   * - views-dev (flow/views.tcl with the models over the input transition and early output arcs, on release-1.3's database)
+     - hand-off views and their read-back
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - make views-check: 10 passed, 0 failed; model minus flat slack within 0.3 ps at both budget ports (was 10.0 ps setup and 20.1 ps hold at SS)
+     - integration notes, Timing models
+   * - eco1-dev-1 (flow/eco1_gates.tcl on release-1.3's final database, one tap for both gates of a macro)
+     - gate stage; stopped on its own check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - a tap that a gate visited lost its wires and was not among the changed nets (clknet_2_1_0_clk_regs)
+     - eco-1
+   * - eco1-dev-2 (a tap for each gate, corrected over three passes)
+     - gate stage, route of the changed nets with their neighbours' guides cleared
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped on DRT-1231 after 1,856 s (490, 20 violations), peak 28.3 GB
+     - estimated leads 20.3 to 76.9 ps at SS (late)
+     - eco-1
+   * - eco-held-0 (held route on the flow's example design gcd, three buffers added)
+     - held route of the changed nets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 violations; 6 nets routed, 428 kept exactly (first tries: router crash on stored access points, held wires lost)
+     - n/a
+     - eco-1
+   * - eco1-dev-3 (the best of four passes; gates made at the top of the hierarchy)
+     - gate stage, held route, swap and repair, fill, GDS
+     - +10.2 at SS (flow's sessions)
+     - 0.0
+     - +3.1 at FF (flow's sessions)
+     - n/a
+     - held route 420 s, 44 nets routed, 87,119 kept, 0 violations, peak 11.9 GB
+     - 2,411 STA-1650 warnings: the gates' pins were left out of the parasitics; frozen passes, 77.8 mW on those parasitics
+     - eco-1
+   * - eco1-dev-4 (the gates in the wrapper's module)
+     - gate stage, held route, repair, fill, GDS; sign-off stopped after LVS
+     - +10.2 at SS (flow's sessions)
+     - 0.0
+     - -18.0 at FF before repair, +3.0 after 69 hold buffers
+     - n/a
+     - LVS: one short, net2872 into the read gate of u_cov_bank[0]
+     - leads after routing 11.6 to 45.7 ps at SS and 0.6 to 29.1 ps at FF
+     - eco-1
+   * - eco1-dev-5 (the gate stage of eco1-dev-4, the held route of d8d0b1b, make eco1-gds)
+     - sign-off of sca_eco1
+     - +10.2 at SS
+     - 0.0
+     - +2.3 at FF
+     - n/a
+     - routing check 112 violations (corner spacing, end of line), DRC 35 markers; LVS short net2872 on the read gate's M2 pin; 31 SE pins at up to 1.04 ns of slew behind an HB3xp67 fanout buffer
+     - SIGNOFF FAIL, 25 passed; 77.87 mW, IR 1.68%, port registers 40.0 ps, 99 cells added, 7 removed
+     - release-1.4, eco-1
+   * - release-1.4a, release-1.4b, release-1.4c (make signoff NUM_CORES=14 from fresh clones of 1227bcd, f5fdc55, 96cdb5a)
+     - stopped in placement or the clock tree
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - each stopped to take in a change before the ECO part began
+     - release-1.4
+   * - eco1-dev-6 (the gate stage of eco1-dev-4, the held route of 007d7fb, make eco1-gds with the repair of f812881)
+     - sign-off of sca_eco1 with --record
+     - +10.2 at SS
+     - 0.0
+     - +2.2 at FF
+     - n/a
+     - LVS passes; DRC 33 markers (corner spacing, M4 and M5 spacing); routing check killed for memory; 25 SE pins at 0.37 ns of slew at SS
+     - SIGNOFF FAIL, 26 passed; 77.87 mW, IR 1.68%, port registers 39.9 ps, 101 cells added, 7 removed; first sca_eco1 figures in runs/signoff.csv
+     - release-1.4, eco-1
+   * - release-1.4 (make signoff NUM_CORES=14 from a fresh clone of 76ede29)
+     - release 1.3 rebuilt, ECO 1 to GDS, signoff run for both levels; the project's checks and views still running at the record
+     - +7.3 at SS (sca_eco1), +11.2 (sca)
+     - 0.0
+     - +3.1 at FF (sca_eco1), +4.7 (sca)
+     - 0
+     - sca_eco1: LVS 3 shorts, DRC and routing spacing, 30 SE pins over the slew limit
+     - SIGNOFF PASS sca (28 passed, 104.24 mW); SIGNOFF FAIL sca_eco1 (24 passed, 77.95 mW)
+     - release-1.4

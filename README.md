@@ -8,14 +8,15 @@ covariance of its three strongest beams. It is one flat ASAP7 hard macro at
 265-wire downlink antenna bus through with exactly two cycles of latency. The
 baseband chip carries two copies, one per 100 MHz carrier.
 
-![Unit map of sca, run release-1.3 (make unit-map)](runs/unit_map_release_1_3.png)
+![Unit map of sca with ECO 1, run eco1-dev-6 (make unit-map)](runs/unit_map_eco1_dev_6.png)
 
-The picture shows the final layout of `release-1.3` by unit: the power column and
-covariance column A back to back left of the middle, covariance column B to
-their east, the DFT and power logic in the west, product, merge and
-covariance update logic in the channel, and readout, registers and the bus
-pipeline in the east, with the bus pins over the east region on the north
-and south edges.
+The picture shows the final layout of `eco1-dev-6`, release 1.3's layout
+with ECO 1, by unit: the power column and covariance column A back to back
+left of the middle, covariance column B to their east, the DFT and power
+logic in the west, product, merge and covariance update logic in the
+channel, and readout, registers and the bus pipeline in the east, with the
+bus pins over the east region on the north and south edges. ECO 1 moved no
+cell of release 1.3, so the units stand as they did there.
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the design review table is `doc/design_review.rst` and the
@@ -24,19 +25,40 @@ integration notes are `doc/integration.rst`. Run records are in `runs/`.
 ## Status
 
 The RTL is frozen at commit 50fb823, and the outline is fixed at 138.672 x
-194.130 um. **Release 1.3 is built from commit 72ff3ce and signed off on
-that build.** Its run (`runs/release-1.3.rst`) was one `make signoff
-NUM_CORES=14` from a fresh clone of 72ff3ce with `build/` absent, started
-once and never restarted (2 h 15 min on 15 cores, AMD EPYC). Its `signoff
-run` passed 28 checks and failed one, `record`: the cell area fell 2.1%
-(13,216 to 12,943 um2), past the record's 2% bound, because the flow now
-adds 1,719 hold buffers in place of 4,346. `signoff run --only placement
---record` renewed the area figures in `runs/signoff.csv` (commit d8a8a91),
-and `signoff run signoff/sca.toml --release` from d8a8a91 on the same build
-ended in SIGNOFF PASS with 29 checks passed (`signoff-7`). Of the project's
-checks and views, one fails: the slow-corner timing model reads 10.0 ps
-more setup slack and 20.1 ps more hold slack than the flat block at two
-ports, over the check's 10 and 20 ps (open items below).
+194.130 um.
+
+**Release 1.4 is not signed off.** Release 1.4 is release 1.3's layout with
+ECO 1, clock gates on the seven register files' clocks under their read and
+write enables (specification, Accumulator bank, Register-file clock gates),
+made as a functional ECO: a patch on a copy of the frozen RTL
+(`eco/rtl.patch`), the level `sca_eco1` (`signoff/sca_eco1.toml`, frozen
+against release 1.3's final database) and the stage `make eco1-gds`
+(`flow/eco1_gates.tcl`, `runs/eco-1.rst`). The best ECO layout,
+`eco1-dev-6` on release 1.3's final database with main's flow (f812881),
+reads 77.9 mW on the workload at TT, against 104.2 mW for release 1.3 and
+the goal of 82.0 mW, and passes 26 checks of `signoff run
+signoff/sca_eco1.toml`, among them equivalence with the patched RTL, the
+RTL comparison, LVS, the frozen layout, timing at every corner, power and
+IR drop. It fails `drc` on spacing between the wires that the ECO routed
+and the wires that it held, and `electrical` on 25 clock-gate SE pins at
+0.37 ns of slew behind a buffer that the repair added, and its `routing`
+check was killed for memory (112 violations on `eco1-dev-5`). These stand
+in `signoff/pending` under `sca_eco1:` (`runs/release-1.4.rst`). The one
+start of `make signoff` for release 1.4 (`release-1.4`, commit 76ede29)
+ran the ECO before the fixes of `eco1-dev-5` and `eco1-dev-6`.
+
+**Release 1.3 is not fully signed off.** It is built from commit 72ff3ce,
+and `signoff run signoff/sca.toml --release` on that build ended in SIGNOFF
+PASS with 29 checks (`signoff-7`), but one of the project's own checks
+failed on it: `make views-check`, on the slow-corner timing model (10.0 ps
+of setup and 20.1 ps of hold against tolerances of 10 and 20 ps). The
+models are now written over the input transition and with early output
+arcs, and on release 1.3's final database the read-back passes at every
+corner (`views-dev`, `doc/integration.rst`). Release 1.3's database is not
+rebuilt bit for bit from another clone: in `release-1.4`, 60 lines of the
+synthesized netlist differ from release 1.3's (alias assignments in another
+order) and the placement differs, so its ECO ran on its own rebuild of
+release 1.3.
 
 Release 1.3 recovers power and area with the RTL, the constraints and the
 outline of release 1.2. Its flow changes:
@@ -70,7 +92,7 @@ Release 1.3's own targets (the project's, not locked):
 | hold buffers at most 2,000 | 4,346 | 1,838 (`cand-1`, failed sign-off) | 1,719 | met |
 | cell area below 13,215 um2 | 13,215 | 12,953 (`cand-1`) | 12,943 | met |
 | cells after the ECO at most 85,000 | 95,137 | 92,620 (`cand-1`) | 92,487 | missed |
-| power on the workload (TT) | 104.2 mW | `release-1.3` | 72ff3ce |
+| power on the workload (TT) at most 102.0 mW | 105.1 mW (`rebuild-1.2`) | | 104.2 mW | missed |
 | setup at SS at least +10.0 ps | +10.5 | | +10.2 | met |
 | SLVT share at most 14.18% | 14.18% | | 2.90% | met |
 
@@ -152,13 +174,35 @@ seen to fail once on a bad input (`runs/verification.rst`).
 
 Open, and weaknesses:
 
-- The project's check of the hand-off views fails in `release-1.3` on the
-  slow-corner timing model (`make views-check`, `runs/release-1.3.rst`):
-  against the flat block it reads 10.0 ps more setup slack at
-  `s_axis_srs_tuser[1]` and 20.1 ps more hold slack at `cov_tdata[7]`,
-  over the check's tolerances of 10 and 20 ps (release 1.2: 7.2 and 17.3
-  ps). The model is optimistic there, and a top that reads it must keep
-  that margin. Why the difference grew was not found.
+- Release 1.4 is not signed off (Status). The ECO's held route does not
+  hold the wires that it routes to the corner-spacing and end-of-line rules
+  against the wires that it holds: sign-off's routing check reads 112
+  violations and its DRC 35 markers in M2 to M5 on `eco1-dev-5`, and DRC 33
+  on `eco1-dev-6`. A round
+  that reads the routed result back in the router's checker around the
+  changed nets and routes the nets of each violation again has not been
+  written. The earlier route of the changed nets, which holds no net, stops
+  on DRT-1231 (`eco1-dev-2`, `runs/eco-1.rst`).
+- The ECO's tap choice on the placement estimate leaves the macro clock
+  lead at 11.6 to 45.7 ps at SS and 0.6 to 29.1 ps at FF after routing,
+  against about 40 ps, and the repair adds hold buffers on the macro inputs
+  (69 on `eco1-dev-4`, 81 more hold buffers in all on `eco1-dev-5`). A
+  second choice on the extracted delays of the routed gates has not been
+  tried. The least loop slack falls from +98.9 to +76.6 ps at SS.
+- The gates take test-enable nets over their fanout limit, and the
+  repair's split of `net6237` leaves a BUFx2 driving 24 clock-gate SE pins
+  and 46 fF of wire at 0.37 ns at SS (`eco1-dev-6`), which the flow's own
+  sessions do not report. The gate stage takes the nearest test-enable net
+  and looks at no fanout.
+- Hold at FF reads +2.20 ps in sign-off on `eco1-dev-6`, under the flow's
+  3 ps margin, and the port registers 39.9 ps against the limit of
+  40.69 ps.
+- The figures of `sca_eco1` in `runs/signoff.csv` come from `eco1-dev-6`,
+  a layout that does not sign off.
+- The timing models' early output arcs are the late tables moved by the
+  early minus the late delay at the block's own load and a 5 ps
+  transition, and rest on OpenSTA keeping arcs that differ only in their
+  edges (`doc/integration.rst`).
 - Release 1.3 misses two of its own targets: 92,487 cells after the ECO
   against 85,000, and 104.2 mW against 102.0 (Status). The polarity step
   that removes inverters on flop outputs is in the repository behind
@@ -184,21 +228,9 @@ Open, and weaknesses:
   took gated to ungated from 456 to 392 buffers at the tree stage (`cand-1`
   against `release-1.3`) but widened the port-register window past the
   specification's in `cand-1`, so it is off (`CLOCK_REHANG`).
-- In `release-1.3` and `release-1.2` the ECO changed no cell's footprint
-  or place, so its route of changed nets ran on no net; that route is shown
-  only on release 1.1b's databases (`eco-route-1`, `eco-route-2`). The
-  routing of nets that lost their wires without a changed cell is shown
-  only up to the repair session, on `cand-1`'s database (`eco-wires-2`).
-- The ECO's route of the changed nets still sweeps the whole block in each
-  attempt: pin access for every instance and two passes of the router
-  (2,818 s at 8 threads for 15 nets in `eco-route-1`), about two passes of
-  a full route. An attempt can stop on a routed net that the router ripped
-  up and found no pin access for (DRT-1231); the next attempt routes that
-  net too and costs as much again. Why the router ripped up that net, which
-  lay away from every changed net, is not shown. A likely cause: read back
-  into the router's own checker, the routed database shows 1,086
-  violations on 341 nets that its route had not reported (`drc-box-1`,
-  `runs/eco-route.rst`).
+- The routing of nets that lost their wires without a changed cell is
+  shown only up to the repair session, on `cand-1`'s database
+  (`eco-wires-2`).
 - The tree stage (`flow/cts.tcl`) still takes its port registers from timed
   paths (881 registers), which miss the bus pipeline's second stage. Only
   the ECO's swap session uses the ports' fan-in and fan-out (1,295). The
@@ -220,13 +252,14 @@ Open, and weaknesses:
   because Icarus did not finish a whole-chip SDF in two hours. Hold-side
   delays are not simulated.
 - The macro clock lead reaches 54.6 ps at SS at covariance bank 1 on
-  `release-1.3`, against its aim of about 40 ps. The design report shows it
-  and does not judge it.
+  `release-1.3`, against its aim of about 40 ps. The design report and
+  `make macro-clock` show it and do not judge it.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off:
-only `SIGNOFF PASS` from `signoff run signoff/sca.toml` signs the block off.
+only `SIGNOFF PASS` from `signoff run signoff/sca.toml` (release 1.3) and
+`signoff run signoff/sca_eco1.toml` (release 1.4, ECO 1) signs the block off.
 It also needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`),
 OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 
@@ -241,7 +274,11 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
     make final gds   # filler cells, final database and DEF, GDS
     make views       # LEF, netlist, SDC, Liberty at SS, TT and FF, SPEF, GDS
     make views-check # reads every view back with its tool
-    make signoff     # the layout to GDS, then signoff run and the project's checks
+    make eco1-rtl    # the frozen RTL with eco/rtl.patch, in build/eco1/rtl
+    make eco1-synth  # synthesis of the patched RTL (files.synth of sca_eco1)
+    make eco1 eco1-gds  # ECO 1 on release 1.3's final database, to its own final database and GDS
+    make signoff     # both levels to GDS, then signoff run for each and the project's checks
+    make macro-clock # lead, slew and input hold of the register-file clock pins at SS and FF
     make loops       # per-bank loop slack at SS on the final layout
     make design-report  # utilization, SLVT share, insertion, port and macro clocks
     make hold-report # where the hold buffers sit and why
@@ -251,5 +288,8 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
     make scan-sim    # scan shift through every chain of the placed netlist
     make bus-sim     # two-cycle bus latency on the final netlist
     make bus-sim-sdf # the same in Icarus with SDF delays at SS on the bus cone
+
+The own reports and views read release 1.3's final database by default and
+ECO 1's with `FINAL=build/flow/sca_eco1`.
 
 `build/` holds every generated file and is never committed.
