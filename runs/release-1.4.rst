@@ -108,10 +108,36 @@ compare):
 
 ``sca`` signs off on the rebuild. Its ECO shows the three faults of the
 table above; on its own placement of release 1.3 the ECO also took setup
-at SS to +7.3 ps, under the +10.0 ps that release 1.4 must hold. The
-project's checks and views on its ECO database were still running when
-this record was written (they follow the two sign-offs in ``make
-signoff``), and are not reported here.
+at SS to +7.3 ps, under the +10.0 ps that release 1.4 must hold.
+
+The project's checks on its ECO database, as far as the run had come when
+this record was written (4 h 10 min after the start):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on ``release-1.4``'s ECO database
+   * - ``make reset-sim`` on the patched RTL
+     - 8 passed, 0 failed
+   * - ``make scan-sim`` on the ECO's netlist
+     - 8 passed, 0 failed (every chain)
+   * - ``make bus-sim``
+     - bus latency 2: PASS, 9,999 cycles of 265 bits
+   * - ``make bus-sim-sdf``
+     - bus latency 2: PASS, 503 cycles of 265 bits
+   * - ``make loops``
+     - macro to R1 +77.8 ps at the least (``u_cov_bank[2]``), R1 to R1
+       +218.8 ps
+   * - ``make macro-clock``
+     - lead 11.0 to 42.4 ps at SS and 5.6 to 27.9 ps at FF; macro inputs
+       hold by +3.1 ps at FF
+   * - ``make design-report``
+     - SLVT 2,749 of 88,837 standard cells (3.09%)
+   * - ``make hold-report``, ``make power-breakdown``
+     - ran; not read for this record
+   * - ``make views`` and ``make views-check`` for both levels
+     - still running when the work was stopped; not reported
 
 Sign-off on ``eco1-dev-6``
 --------------------------
@@ -242,6 +268,19 @@ for it, and the loop slack falls with the lead but stays positive. Hold at
 FF is +2.20 ps in sign-off, under the flow's 3 ps margin, where the flow's
 own sessions read +3.0 ps, and the port registers reach 39.9 ps of the
 specification's 40.69.
+
+Hand-off views of ``eco1-dev-6`` (``make views`` and ``make views-check``
+with ``FINAL`` on its final database, 4 threads): 10 passed, 0 failed, with
+the tolerances unchanged. Model minus flat slack at the budget ports, ps:
+
+.. code-block:: text
+
+   slow     s_axis_srs_tuser[1]  setup 0.2  hold 0.3    cov_tdata[7]  setup 0.2  hold -0.2
+   typical  s_axis_srs_tuser[1]  setup 0.1  hold 0.2    cov_tdata[7]  setup 0.2  hold -0.2
+   fast     s_axis_srs_tuser[1]  setup 0.0  hold 0.1    cov_tdata[7]  setup 0.2  hold -0.2
+
+These views come from a layout that does not sign off, so they are not
+release 1.4's hand-off views.
 
 Power by class (``make power-breakdown``, TT, sustained workload), release
 1.3 from ``runs/release-1.3.rst`` and ECO 1 on the final database and

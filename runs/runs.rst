@@ -803,7 +803,7 @@ Runs
      - +2.2 at FF
      - n/a
      - LVS passes; DRC 33 markers (corner spacing, M4 and M5 spacing); routing check killed for memory; 25 SE pins at 0.37 ns of slew at SS
-     - SIGNOFF FAIL, 26 passed; 77.87 mW, IR 1.68%, port registers 39.9 ps, 101 cells added, 7 removed; first sca_eco1 figures in runs/signoff.csv
+     - SIGNOFF FAIL, 26 passed; 77.87 mW, IR 1.68%, port registers 39.9 ps, 101 cells added, 7 removed; first sca_eco1 figures in runs/signoff.csv; views-check 10 passed
      - release-1.4, eco-1
    * - release-1.4 (make signoff NUM_CORES=14 from a fresh clone of 76ede29)
      - release 1.3 rebuilt, ECO 1 to GDS, signoff run for both levels; the project's checks and views still running at the record

@@ -172,6 +172,18 @@ read-back. The project's checks (reset and scan simulations, bus latency on
 a netlist, per-bank loop report, design report, hold buffer report) were each
 seen to fail once on a bad input (`runs/verification.rst`).
 
+For ECO 1: the RTL patch, with the locked bench, coverage and mutants
+passing on the patched RTL (CI runs lock, design and bench of `sca_eco1`);
+the gate stage on release 1.3's final database with its own check that
+every net that loses its wires is a changed net, seen to fail once on a
+visited tap (`eco1-dev-1`); the held route of the changed nets, which ends
+the DRT-1231 stops; and on `eco1-dev-6` equivalence with the patched RTL's
+netlist, the RTL comparison, LVS, the frozen layout, timing at every
+corner, the power goal and IR drop. The reset simulation of the patched RTL
+and the scan shift through all 8 chains of the ECO's netlist pass in
+`release-1.4`. The hand-off views of `eco1-dev-6` pass `make views-check`
+(10 passed, model minus flat slack within 0.3 ps).
+
 Open, and weaknesses:
 
 - Release 1.4 is not signed off (Status). The ECO's held route does not
