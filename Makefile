@@ -1,6 +1,19 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
-RTL_DIR   ?= rtl
+
+# RTL AND BENCH OF RELEASE 1.5
+# The RTL and the bench are frozen. The design is the frozen RTL with the
+# patches below, applied to a copy in build/eco/rtl, and the bench is the
+# frozen bench with eco/tb.patch, in build/eco/tb:
+#   eco/rtl.patch        register-file clock gates (ECO 1, release 1.4)
+#   eco/handshake.patch  register handshake against the AHB reset (release 1.5)
+ECO_RTL     := build/eco/rtl
+ECO_TB      := build/eco/tb
+RTL_PATCHES := eco/rtl.patch eco/handshake.patch
+TB_PATCHES  := eco/tb.patch
+FROZEN_RTL  := $(sort $(wildcard rtl/*.sv))
+FROZEN_TB   := $(sort $(wildcard tb/*.sv))
+RTL_DIR     ?= $(ECO_RTL)
 
 BUILD   ?= build/flow
 FLOW    := $(BUILD)/sca
@@ -25,8 +38,24 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   SCA_RTL=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
   FLOP_POLARITY=$(FLOP_POLARITY)
 
-RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
+RTL := $(sort $(addprefix $(RTL_DIR)/,$(notdir $(FROZEN_RTL)) sca_macro_clock_gate.sv))
 hash = $(addprefix $(HASHES)/,$(addsuffix .md5,$(1)))
+
+$(ECO_RTL)/sca.sv: $(call hash,$(FROZEN_RTL) $(RTL_PATCHES))
+	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)
+	cp $(FROZEN_RTL) $(ECO_RTL)/
+	for patch in $(RTL_PATCHES); do patch -s -p1 -d $(dir $(ECO_RTL)) < $$patch || exit 1; done
+
+$(filter-out $(ECO_RTL)/sca.sv,$(addprefix $(ECO_RTL)/,$(notdir $(FROZEN_RTL)) sca_macro_clock_gate.sv)): $(ECO_RTL)/sca.sv ;
+
+$(ECO_TB)/sca_tb.sv: $(call hash,$(FROZEN_TB) $(TB_PATCHES))
+	rm -rf $(ECO_TB) && mkdir -p $(ECO_TB)
+	cp $(FROZEN_TB) $(ECO_TB)/
+	for patch in $(TB_PATCHES); do patch -s -p1 -d $(dir $(ECO_TB)) < $$patch || exit 1; done
+
+.PHONY: eco-rtl eco-tb
+eco-rtl: $(ECO_RTL)/sca.sv
+eco-tb: $(ECO_TB)/sca_tb.sv
 
 .PHONY: all synth floorplan pdn scan place check image test clean FORCE
 all: place
@@ -247,94 +276,16 @@ $(FLOW)/8_final.gds: $(FLOW)/8_final.odb $(FLOW)/8_final.def $(FLOW)/klayout.lyt
 
 gds: $(FLOW)/8_final.gds
 
-# ECO 1: REGISTER-FILE CLOCK GATES (release 1.4)
-# The frozen RTL with the patch eco/rtl.patch, in a copy under build/eco1.
-# eco/design.json names the copy for the level sca_eco1.
-ECO1_RTL := build/eco1/rtl
-ECO1     := $(BUILD)/sca_eco1
-
-FROZEN_RTL := $(sort $(wildcard rtl/*.sv))
-
-$(ECO1_RTL)/sca.sv: $(call hash,$(FROZEN_RTL) eco/rtl.patch)
-	rm -rf $(ECO1_RTL) && mkdir -p $(ECO1_RTL)
-	cp $(FROZEN_RTL) $(ECO1_RTL)/
-	patch -s -p1 -d $(dir $(ECO1_RTL)) < eco/rtl.patch
-
-.PHONY: eco1-rtl eco1-synth
-eco1-rtl: $(ECO1_RTL)/sca.sv
-
-# The patched RTL goes through the same synthesis, in a build folder of its
-# own. Its netlist is what equivalence and the RTL comparison judge the ECO's
-# final netlist against.
-$(ECO1)/1_synth.v: $(ECO1_RTL)/sca.sv $(call hash,flow/config.mk flow/synth.tcl flow/dff_map.v flow/flop_polarity.py)
-	$(MAKE) --no-print-directory synth BUILD=$(ECO1)/synth RTL_DIR=$(ECO1_RTL) NUM_CORES=$(NUM_CORES)
-	cp $(ECO1)/synth/sca/1_synth.v $@
-
-eco1-synth: $(ECO1)/1_synth.v
-
-# ECO 1 LAYOUT
-# On release 1.3's final database and parasitics: the gates and the route of
-# the nets that they change (flow/eco1_gates.tcl, flow/eco_route.sh), then the
-# release flow's Vt swaps and repair on the extracted result and the route of
-# what they change, fill and GDS. Each session reads its database and
-# parasitics by fixed names in a folder of its own.
-ECO1_GATES  := $(ECO1)/gates
-ECO1_REPAIR := $(ECO1)/repair
-ECO1_ENV = $(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) \
-  ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
-  ECO_VT_RECOVERY_SLACK=$(ECO_VT_RECOVERY_SLACK)
-
-$(ECO1_GATES)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/8_final.odb $(FLOW)/8_final.spef flow/eco1_gates.tcl flow/macro_clock.tcl flow/eco_load.tcl flow/legalize.tcl flow/eco_route.tcl flow/eco_route_held.py flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/sca_func.sdc) \
-  $(HASHES)/eco.settings
-	rm -rf $(ECO1_GATES) && mkdir -p $(ECO1_GATES)/reports $(ECO1_GATES)/logs
-	ln -s ../../sca/8_final.odb $(ECO1_GATES)/eco1_input.odb
-	ln -s ../../sca/8_final.spef $(ECO1_GATES)/7_route.spef
-	$(ECO1_ENV) FLOW_DIR=$(ECO1_GATES) ECO_INPUT=eco1_input.odb /usr/bin/time -f 'eco1_gates %e s' -a -o $(FLOW)/times.txt \
-	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(ECO1_GATES)/logs/eco1_gates.log flow/eco1_gates.tcl
-	$(ECO1_ENV) FLOW_DIR=$(ECO1_GATES) /usr/bin/time -f 'eco1_gates_route %e s' -a -o $(FLOW)/times.txt \
-	  bash flow/eco_route.sh
-
-$(ECO1)/7_gates.spef: $(call hash,$(FLOW)/stage.env $(ECO1_GATES)/7_eco.odb flow/extract.tcl)
-	$(STAGE_ENV) EXTRACT_DB=$(ECO1_GATES)/7_eco.odb EXTRACT_SPEF=$@ $(call OPENROAD,eco1_extract) flow/extract.tcl
-
-$(ECO1)/7_eco_last.odb: $(call hash,$(ECO1_GATES)/7_eco.odb $(ECO1)/7_gates.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route_held.py flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
-  $(HASHES)/eco.settings
-	rm -rf $(ECO1_REPAIR) && mkdir -p $(ECO1_REPAIR)/reports $(ECO1_REPAIR)/logs
-	ln -s ../gates/7_eco.odb $(ECO1_REPAIR)/7_eco_input.odb
-	ln -s ../7_gates.spef $(ECO1_REPAIR)/7_route.spef
-	$(ECO1_ENV) FLOW_DIR=$(ECO1_REPAIR) ECO_INPUT=7_eco_input.odb /usr/bin/time -f 'eco1_swap %e s' -a -o $(FLOW)/times.txt \
-	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(ECO1_REPAIR)/logs/7_eco_swap.log flow/eco_swap.tcl
-	$(ECO1_ENV) FLOW_DIR=$(ECO1_REPAIR) ECO_INPUT=7_eco_swap.odb /usr/bin/time -f 'eco1_repair %e s' -a -o $(FLOW)/times.txt \
-	  openroad -exit -no_init -threads $(ROUTE_CORES) -log $(ECO1_REPAIR)/logs/7_eco_repair.log flow/eco.tcl
-	$(ECO1_ENV) FLOW_DIR=$(ECO1_REPAIR) /usr/bin/time -f 'eco1_repair_route %e s' -a -o $(FLOW)/times.txt \
-	  bash flow/eco_route.sh
-	mkdir -p $(ECO1)/reports $(ECO1)/logs
-	cat $(ECO1_GATES)/reports/7_eco.txt $(ECO1_REPAIR)/reports/7_eco.txt > $(ECO1)/reports/eco1.txt
-	mv $(ECO1_REPAIR)/7_eco.odb $@
-
-$(ECO1)/8_final.odb: $(call hash,$(ECO1)/7_eco_last.odb flow/finish.tcl)
-	$(ROUTE_ENV) FLOW_DIR=$(ECO1) /usr/bin/time -f 'eco1_final %e s' -a -o $(FLOW)/times.txt \
-	  openroad -exit -no_init -threads $(NUM_CORES) -log $(ECO1)/logs/8_final.log flow/finish.tcl
-
-$(ECO1)/8_final.def $(ECO1)/8_final.spef: $(ECO1)/8_final.odb
-
-$(ECO1)/klayout.lyt: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env)
-	set -a && . ./$(FLOW)/stage.env && . ./$(FLOW)/route.env && set +a && \
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$KLAYOUT_TECH_FILE --output $@ \
-	  --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --reference-dir $(ECO1)
-
-$(ECO1)/8_final.gds: $(ECO1)/8_final.odb $(ECO1)/8_final.def $(ECO1)/klayout.lyt
-	$(call STREAM_GDS,$(ECO1),eco1_gds)
-
-.PHONY: eco1 eco1-gds
-eco1: $(ECO1)/8_final.odb
-eco1-gds: $(ECO1)/8_final.gds $(ECO1)/1_synth.v
+# ECO 1 (release 1.4)
+# Release 1.4 was release 1.3's layout with the register-file clock gates
+# made as a functional ECO (flow/eco1_gates.tcl, signoff/sca_eco1.toml). Its
+# make targets run at commit 4809821. Release 1.5 takes the gates from
+# eco/rtl.patch through the whole flow, so the ECO's scripts are no longer
+# part of the build.
 
 # OWN REPORTS
 # These read the final database as it stands and never rebuild it. FINAL
-# names the folder of the final database: release 1.3's by default, ECO 1's
-# with FINAL=$(ECO1).
+# names the folder of the final database.
 FINAL ?= $(FLOW)
 
 .PHONY: loops design-report macro-clock
@@ -412,7 +363,7 @@ views-check:
 # Everything from a clean checkout to GDS, then the command and the own
 # checks on the final layout. It takes hours and runs outside CI.
 .PHONY: signoff
-signoff: gds eco1-rtl
+signoff: gds eco-rtl eco-tb
 	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) bash flow/signoff.sh
 
 # CHECKS
@@ -462,12 +413,12 @@ clean:
 # which is printed only when the compile fails.
 RESET_SIM_DIR ?= build/reset_sim
 DESIGN_JSON   ?= design.json
-RESET_SIM_CELLS ?=
+RESET_SIM_CELLS ?= eco/sim_cells.sv
 RESET_SIM_RTL = $(patsubst rtl/%,$(RTL_DIR)/%,$(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["files"])'))
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: reset-sim
-reset-sim:
+reset-sim: $(ECO_RTL)/sca.sv
 	@mkdir -p $(RESET_SIM_DIR)
 	iverilog -g2012 -s sca_reset_tb -o $(RESET_SIM_DIR)/sca_reset_tb.vvp tb/sca_reset_tb.sv $(RESET_SIM_RTL) \
 	  sim/fakeregfile_64x64.sv $(RESET_SIM_CELLS) $(KIT_SEQ_MODEL) 2> $(RESET_SIM_DIR)/iverilog.log || { cat $(RESET_SIM_DIR)/iverilog.log; exit 1; }

@@ -1,21 +1,22 @@
 {
   "top": "sca",
   "files": [
-    "rtl/sca_sync.sv",
-    "rtl/sca_clock_gate.sv",
-    "rtl/sca_ram_64x64.sv",
-    "rtl/sca_acc_bank.sv",
-    "rtl/sca_bus_pipe.sv",
-    "rtl/sca_srs_in.sv",
-    "rtl/sca_dft_row.sv",
-    "rtl/sca_dft_col.sv",
-    "rtl/sca_power.sv",
-    "rtl/sca_product.sv",
-    "rtl/sca_select.sv",
-    "rtl/sca_merge.sv",
-    "rtl/sca_readout.sv",
-    "rtl/sca_regs.sv",
-    "rtl/sca.sv"
+    "build/eco/rtl/sca_sync.sv",
+    "build/eco/rtl/sca_clock_gate.sv",
+    "build/eco/rtl/sca_macro_clock_gate.sv",
+    "build/eco/rtl/sca_ram_64x64.sv",
+    "build/eco/rtl/sca_acc_bank.sv",
+    "build/eco/rtl/sca_bus_pipe.sv",
+    "build/eco/rtl/sca_srs_in.sv",
+    "build/eco/rtl/sca_dft_row.sv",
+    "build/eco/rtl/sca_dft_col.sv",
+    "build/eco/rtl/sca_power.sv",
+    "build/eco/rtl/sca_product.sv",
+    "build/eco/rtl/sca_select.sv",
+    "build/eco/rtl/sca_merge.sv",
+    "build/eco/rtl/sca_readout.sv",
+    "build/eco/rtl/sca_regs.sv",
+    "build/eco/rtl/sca.sv"
   ],
   "inc": [],
   "clocks": [

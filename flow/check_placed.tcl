@@ -19,49 +19,47 @@ foreach line [split $messages "\n"] {
 }
 
 # ENDPOINTS
-# In shift mode the clock gates are held open by SE, which OpenSTA treats as
-# no clock edge at all, so their registers read as unclocked there.
-if {$mode eq "func"} {
-  sta::redirect_string_begin
-  check_setup -no_clock -multiple_clock -loops -generated_clocks
-  set report [string trim [sta::redirect_string_end]]
-  if {$report ne ""} {
-    puts "check $mode: $report"
-    incr failures
-  }
+# In both modes. The shift constraints leave test_mode free, so that the
+# registers behind the clock gates are clocked there too.
+sta::redirect_string_begin
+check_setup -no_clock -multiple_clock -loops -generated_clocks
+set report [string trim [sta::redirect_string_end]]
+if {$report ne ""} {
+  puts "check $mode: $report"
+  incr failures
+}
 
-  # The first stage behind an asynchronous input has no clocked path, so
-  # OpenSTA lists it as unconstrained. It passes only where a set_max_delay
-  # bounds a path to it.
-  sta::redirect_string_begin
-  check_setup -verbose -unconstrained_endpoints
-  set report [string trim [sta::redirect_string_end]]
-  foreach line [split $report "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Warning:* $name]} continue
-    set endpoint [get_pins -quiet $name]
-    if {![llength $endpoint]} {
-      set endpoint [get_ports -quiet $name]
-    }
-    set bounded 0
-    if {[llength $endpoint]} {
-      foreach path_end [find_timing_paths -to $endpoint -path_delay max -unconstrained \
-          -endpoint_path_count 100 -group_path_count 100] {
-        if {[$path_end is_unconstrained]} {
-          set bounded 0
-          break
-        }
-        if {[$path_end is_path_delay]} {
-          set bounded 1
-        }
+# The first stage behind an asynchronous input has no clocked path, so
+# OpenSTA lists it as unconstrained. It passes only where a set_max_delay
+# bounds a path to it.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set report [string trim [sta::redirect_string_end]]
+foreach line [split $report "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Warning:* $name]} continue
+  set endpoint [get_pins -quiet $name]
+  if {![llength $endpoint]} {
+    set endpoint [get_ports -quiet $name]
+  }
+  set bounded 0
+  if {[llength $endpoint]} {
+    foreach path_end [find_timing_paths -to $endpoint -path_delay max -unconstrained \
+        -endpoint_path_count 100 -group_path_count 100] {
+      if {[$path_end is_unconstrained]} {
+        set bounded 0
+        break
+      }
+      if {[$path_end is_path_delay]} {
+        set bounded 1
       }
     }
-    if {$bounded} {
-      puts "check $mode: $name is bounded by set_max_delay alone"
-    } else {
-      puts "check $mode: $name is unconstrained"
-      incr failures
-    }
+  }
+  if {$bounded} {
+    puts "check $mode: $name is bounded by set_max_delay alone"
+  } else {
+    puts "check $mode: $name is unconstrained"
+    incr failures
   }
 }
 

@@ -13,7 +13,10 @@ set_dont_use [lsearch -all -inline -not $::env(DONT_USE) SDF*]
 # and overflowed global route there, so the delay cells are allowed.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
-# MACRO CLOCK PINS OFF THE TREE
+# MACRO CLOCK GATES OFF THE TREE
+# Each register file's two clock pins are driven by clock gates of their own
+# (sca_macro_clock_gate). Their clock inputs leave the clock net before the
+# tree is built, and join a tap of the built tree below.
 set block [ord::get_db_block]
 set macros {}
 foreach inst [$block getInsts] {
@@ -21,11 +24,26 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
+set macro_gates {}
 foreach macro $macros {
   foreach pin {rclk wclk} {
-    [$macro findITerm $pin] disconnect
+    set net [[$macro findITerm $pin] getNet]
+    set gate ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set gate [$iterm getInst]
+        }
+      }
+    }
+    if {$gate eq "" || [llength [$net getITerms]] != 2} {
+      error "cts: [$macro getName]/$pin is not driven by a clock gate of its own"
+    }
+    [$gate findITerm CLK] disconnect
+    lappend macro_gates [list $macro $pin $gate]
   }
 }
+puts "cts: [llength $macro_gates] register-file clock gates taken off the clock net"
 
 # CLOCK TREE
 repair_clock_inverters
@@ -124,15 +142,14 @@ foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 100000 -
 set port_registers [lsort -unique $port_registers]
 
 # MACRO CLOCK TAPS
-# Each macro's two clock pins get a buffer of their own, placed beside the
-# input of a tree buffer and fed from the same net, so that the pins sit
-# about 40 ps ahead of the mean arrival at their bank's flops. This keeps
-# hold at the macro inputs without delay cells on the accumulator loop.
+# Each register-file clock gate is placed beside the input of a tree buffer
+# and fed from the same net, so that its macro pin sits about 40 ps ahead of
+# the mean arrival at the bank's flops. This keeps hold at the macro inputs
+# without delay cells on the accumulator loop.
 set macro_lead 40.0
-set clock_buffer BUFx4_ASAP7_75t_L
 set tap_reach 45.0
-set buffer_delay 20.0
-set wire_delay 0.3                 ;# ps per um from the tap to the macro pins
+set gate_delay 40.0                ;# ps, the x4 gate into one macro pin at SS
+set wire_delay 0.3                 ;# ps per um from the tap to the macro pin
 
 set tree_nets [list [$block findNet clk]]
 for {set i 0} {$i < [llength $tree_nets]} {incr i} {
@@ -160,7 +177,7 @@ foreach net $tree_nets {
   }
 }
 
-proc best_tap {tap_pins pin_x pin_y target reach buffer_delay wire_delay} {
+proc best_tap {tap_pins pin_x pin_y target reach gate_delay wire_delay} {
   set units [ord::dbu_to_microns 1]
   set best {}
   set best_error 1e9
@@ -168,24 +185,28 @@ proc best_tap {tap_pins pin_x pin_y target reach buffer_delay wire_delay} {
     lassign $tap net arrival x y
     set distance [expr {$units * (abs($x - $pin_x) + abs($y - $pin_y))}]
     if {$distance > $reach} continue
-    set predicted [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
+    set predicted [expr {$arrival + $gate_delay + $wire_delay * $distance}]
     if {abs($predicted - $target) < $best_error} {
       set best [list $net $x $y $predicted]
       set best_error [expr {abs($predicted - $target)}]
     }
   }
+  if {![llength $best]} {
+    error "cts: no tree tap within $reach um of ($pin_x, $pin_y)"
+  }
   return $best
 }
 
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
-set index 0
+# The bank's mean leaves out macros and clock gates, as the macro clock
+# report does.
 foreach macro $macros {
   set macro_name [$macro getName]
   set bank [file dirname [file dirname [get_full_name [get_cells $macro_name]]]]/
-
   set total 0.0
   set count 0
   foreach pin [all_registers -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeregfile* $cell] || [string match ICG* $cell]} continue
     if {[string first $bank [get_full_name $pin]] == 0} {
       set total [expr {$total + [get_property $pin arrival_max_rise]}]
       incr count
@@ -193,42 +214,43 @@ foreach macro $macros {
   }
   set bank_mean($macro_name) [expr {$total / $count}]
   set target($macro_name) [expr {$bank_mean($macro_name) - $macro_lead}]
+}
 
-  lassign [[$macro findITerm rclk] getAvgXY] found pin_x pin_y
-  set pin_location($macro_name) [list $pin_x $pin_y]
-  lassign [best_tap $tap_pins $pin_x $pin_y $target($macro_name) $tap_reach $buffer_delay $wire_delay] \
-    tap x y predicted($macro_name)
-
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
-  [$buffer findITerm Y] connect $net
-  foreach pin {rclk wclk} {
-    [$macro findITerm $pin] connect $net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set macro_buffer($macro_name) $buffer
-  incr index
+foreach entry $macro_gates {
+  lassign $entry macro pin gate
+  set macro_name [$macro getName]
+  lassign [[$macro findITerm $pin] getAvgXY] found pin_x pin_y
+  set key $macro_name/$pin
+  set pin_location($key) [list $pin_x $pin_y]
+  lassign [best_tap $tap_pins $pin_x $pin_y $target($macro_name) $tap_reach $gate_delay $wire_delay] \
+    tap x y predicted($key)
+  [$gate findITerm CLK] connect $tap
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 }
 
 # The first taps come from a delay estimate. They are chosen once more with
-# each macro's own error, measured on the connected buffer.
+# each pin's own error, measured on the connected gate.
 estimate_parasitics -placement
-foreach {macro_name buffer} [array get macro_buffer] {
-  set arrival [get_property [get_pins $macro_name/rclk] arrival_max_rise]
-  set error [expr {$arrival - $predicted($macro_name)}]
-  lassign $pin_location($macro_name) pin_x pin_y
-  set retap($macro_name) [best_tap $tap_pins $pin_x $pin_y [expr {$target($macro_name) - $error}] \
-    $tap_reach $buffer_delay $wire_delay]
+foreach entry $macro_gates {
+  lassign $entry macro pin gate
+  set macro_name [$macro getName]
+  set key $macro_name/$pin
+  set arrival [get_property [get_pins $key] arrival_max_rise]
+  set error [expr {$arrival - $predicted($key)}]
+  lassign $pin_location($key) pin_x pin_y
+  set retap($key) [best_tap $tap_pins $pin_x $pin_y [expr {$target($macro_name) - $error}] \
+    $tap_reach $gate_delay $wire_delay]
 }
-foreach {macro_name buffer} [array get macro_buffer] {
-  lassign $retap($macro_name) tap x y
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $tap
-  $buffer setLocation $x $y
-  puts "macro clock: $macro_name on [$tap getName], bank mean [format %.1f $bank_mean($macro_name)] ps"
+foreach entry $macro_gates {
+  lassign $entry macro pin gate
+  set key [$macro getName]/$pin
+  lassign $retap($key) tap x y
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $tap
+  $gate setLocation $x $y
+  puts "macro clock: $key gated by [$gate getName] on [$tap getName], bank mean [format %.1f $bank_mean([$macro getName])] ps"
 }
 
 # PORT REGISTER BALANCE

@@ -9,8 +9,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk hclk}]
 # MODE
 # Every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# Clock gates are held open while the chains shift.
-set_case_analysis 1 [get_ports test_mode]
+# test_mode holds every clock gate open while the chains shift, but it gets no
+# case analysis here: OpenSTA passes no clock edge through a gate whose test
+# enable is a constant 1, which would leave the registers behind the gates
+# without setup and hold checks. It is timed as an input of clk below, so the
+# gates pass the clock and their test enables are checked against it.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -46,6 +49,11 @@ set_input_delay {*}$clk_outside -max 4000 $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs
 set_output_delay {*}$clk_outside -max 4000 $scan_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_outputs
+
+# CLK: TEST ENABLE
+set test_inputs [get_ports test_mode]
+set_input_delay {*}$clk_outside -max 4000 $test_inputs
+set_input_delay {*}$clk_outside -min 0 $test_inputs
 
 # CLK: FUNCTIONAL PORTS
 set core_inputs [get_ports {s_axis_srs_tdata[*] s_axis_srs_tvalid s_axis_srs_tlast s_axis_srs_tuser[*] cov_req_valid cov_req_port[*] cov_tready dl_in_*}]

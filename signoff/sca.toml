@@ -1,3 +1,6 @@
+# Release 1.5: the frozen RTL with eco/rtl.patch (the register files' clock
+# gates) and eco/handshake.patch (the register handshake against the AHB
+# reset), applied by make to a copy in build/eco/rtl, through the whole flow.
 include = "signoff/sca.limits.toml"
 design = "design.json"
 
@@ -9,6 +12,12 @@ stage = "8_final"
 synth = "$flow/sca/1_synth.v"
 odb = "$flow/sca/$stage.odb"
 gds = "$flow/sca/8_final.gds"
+
+# The power goal of the register files' clock gates (specification,
+# Accumulator bank, Register-file clock gates), on the workload at TT.
+[[goal]]
+figure = "power_mw"
+max = 82.0
 
 [[mode]]
 name = "func"

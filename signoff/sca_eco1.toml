@@ -1,3 +1,6 @@
+# Release 1.4's level. It runs at commit 4809821, where make builds release
+# 1.3 and then the ECO; release 1.5 takes the gates through the whole flow
+# under signoff/sca.toml.
 # Release 1.4: release 1.3's layout with ECO 1, the register files' clock
 # gates (specification, Accumulator bank, Register-file clock gates). The RTL is the frozen RTL with the
 # patch eco/rtl.patch, which make applies to a copy in build/eco1/rtl.
