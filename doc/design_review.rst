@@ -95,8 +95,9 @@ Findings on the specification
        frame and takes both free read slots, so ``cov_req_ready`` never
        rises.
      - medium
-     - A readout counts every frame that it loses, up to 64, and from then on
-       takes the next frame in which its port is free, sampled in phase 3.
+     - A readout counts every slot decision after its acceptance that does
+       not grant it, up to 64, and from then on takes the next frame in which
+       its port is free, sampled in phase 3.
        This replaced the alternating grants of the first specification (case
        A below). The merge queue holds 32 entries, one per port. An earlier
        version of the readout RTL counted only frames in which the readout
@@ -168,8 +169,9 @@ Both changed the architecture and are fixed in the specification.
        merge of port 31 finishes about 64 frames after the first hop end,
        while its next vector is due 32 frames after its last.
      - high
-     - Merges have priority. A readout counts every frame that it loses, and
-       after 64 it takes the next frame in which its port is free.
+     - Merges have priority. A readout counts every slot decision after its
+       acceptance that does not grant it, and after 64 it takes the next frame
+       in which its port is free.
      - ``hopend_burst``, ``readout_hold`` (``hopend_burst`` case with a
        result beat held)
    * - B

@@ -51,7 +51,8 @@ minimum is 0. Every port is modelled with a BUFx2_ASAP7_75t_L driver and a
      - east
      -
      -
-     - AHB-Lite clock, 2.5 ns
+     - AHB-Lite clock, 2.5 ns, may stop between accesses while neither reset
+       is asserted
    * - ``s_axis_srs_tdata``
      - 256
      - in
@@ -394,15 +395,18 @@ the core and its acknowledge comes back. The wait states therefore depend on
 both clocks (see Latencies). Write data is taken from ``s_ahb_hwdata`` in the
 first cycle of the data phase. Read data is valid on
 ``s_ahb_hrdata`` in the cycle in which ``s_ahb_hreadyout`` rises. The next
-address phase can be taken in that same cycle.
+address phase can be taken in that same cycle. Outside its own data phases
+the slave drives ``s_ahb_hreadyout`` high and ``s_ahb_hresp`` low.
 
 An access completes with OKAY unless the core is in reset. The slave sees the
 core reset through a two-flop synchronizer of ``rst_n`` in ``hclk``. While
 that copy shows the reset, at the address phase or at any cycle while the
 access waits for its acknowledge, the access ends with the two-cycle ERROR
 response (``s_ahb_hreadyout`` low with ``s_ahb_hresp`` high, then both high)
-and changes nothing. When the acknowledge and the reset are seen in the same
-cycle, the response is ERROR.
+and changes nothing. The response starts in the cycle after the first
+``hclk`` edge, from the address phase on, at which that copy shows the reset.
+When the acknowledge and the reset are seen in the same cycle, the response
+is ERROR.
 
 While ``s_ahb_hresetn`` is low the slave takes no transfer and drives
 ``s_ahb_hreadyout`` high and ``s_ahb_hresp`` low.
@@ -475,9 +479,10 @@ covariance word {imaginary[31:0], real[31:0]} with 9 fraction bits, and entry
 [5i+4:5i], in ascending order, and is the same on all beats of a result.
 
 The readout reads all entries of the port in one frame, takes the beam set
-when that frame is granted, and holds both until they leave. ``cov_tready``
-may be low for any time. The beat then waits, and nothing else in the block
-waits for it.
+when that frame is granted, and holds both until they leave. The beats of a
+result follow back to back. Each is valid from the cycle after the one before
+it is taken. ``cov_tready`` may be low for any time. The beat then waits, and
+nothing else in the block waits for it.
 While the core is in reset ``cov_tvalid`` is low, and a result in progress is
 dropped without ``cov_tlast``.
 
@@ -537,9 +542,8 @@ section Bank ports by phase), so they meet only where the table says.
      - A frame goes to one merge or one readout. The readout returns the
        entries and the beam set of the same state.
    * - readout of p while the merge of p is pending
-     - The readout waits until the merge is done, and longer while the
-       source keeps p pending (see Waits). It never returns the updates of a
-       hop-last vector without its merge.
+     - The readout waits until the merge is done. It never returns the
+       updates of a hop-last vector without its merge.
    * - vector of p while the merge of p is pending
      - It waits in the input slice, as described under SRS input.
    * - two readout requests
@@ -556,7 +560,8 @@ section Bank ports by phase), so they meet only where the table says.
    * - STATUS event against a clearing write
      - The bit stays set.
    * - STATUS read against an event
-     - The order is free.
+     - An access whose address phase follows the beat that raised the
+       event finds the bit set. For an earlier one the order is free.
    * - AHB access during the initialization sweep
      - Served normally. INIT_DONE reads 0 until the sweep ends.
 
@@ -722,13 +727,12 @@ every later step of that vector by the whole frames that it costs.
    merge gets every frame except those taken by readouts that have aged out.
 5. A readout asks for a frame only when its port had no merge pending in
    phase 3 of the frame before the decision. It is granted when it asks and
-   no merge can take the frame. While it waits it counts every frame that it
-   loses, up to 64, and from 64 on it takes the next frame that it asks for,
-   ahead of the merges. It therefore waits at most 64 frames plus the time
-   until its port's merge has written, at most 34 frames, plus its latency.
-   Its first result beat leaves at most 416 cycles (104 frames) after the
-   request is accepted, unless the source keeps the port pending (Special
-   cases).
+   no merge can take the frame. While it waits it counts every slot decision
+   after its acceptance that does not grant it, up to 64, and from 64 on it
+   takes the next frame that it asks for, ahead of the merges. It therefore
+   waits at most 64 frames plus the time until its port's merge has written,
+   at most 34 frames, plus its latency. Its first result beat leaves at most
+   416 cycles (104 frames) after the request is accepted.
 6. With port-interleaved traffic the next vector of a port comes in frame
    f + 32. It does not wait as long as its merge reads by frame f + 29, which
    allows 20 frames of delay behind other merges and readouts.
@@ -746,18 +750,15 @@ Special cases
 * A readout of a port that the source keeps pending. The pending merge of p
   ends in phase 2 of its write frame and starts again in phase 0 of the next
   frame if a hop-last vector of p is accepted or released from the hold
-  register there. A readout of p can be granted only if no hop-last vector of
-  p starts in that frame. A source that sends one-vector hops of p back to
-  back always has beat 0 of the next vector held at that point, so a readout
-  of p waits until the source pauses. The pause must leave frame f + 12 of
-  p's last vector free, which means offering no vector of p for 48 cycles
-  after its beat 3.
+  register there. The port is free in phase 3 of each write frame, so a
+  readout of p still asks once per merge of p, and a hop-last vector of p
+  that starts in the decision frame updates the banks after the read frame.
 * One-vector hops on all 32 ports with a readout request always waiting.
   Merges take every frame. Each readout that ages out delays the merge queue
   by one frame permanently. Once the lag passes 20 frames the next vector of a
-  port can arrive before its merge has written, and the input slows to about
-  64 vectors in 65 frames. Every readout is still served within the bound of
-  rule 5.
+  port can arrive before its merge has written, and the input slows to no
+  less than 64 vectors in 65 frames. Every readout is still served within the
+  bound of rule 5.
 
 Latencies
 ~~~~~~~~~
@@ -793,6 +794,12 @@ its valid and ready are both high.
      - at the end of c0 + 46 (phase 2 of frame f + 11)
    * - next vector of the port enters the pipeline
      - beat 0 at c0 + 48, beat 1 accepted at c0 + 49
+   * - readout request accepted in phase 0, 1 or 2, to its first slot
+       decision
+     - phase 2 of the next frame (of the frame after it for acceptance in
+       phase 3)
+   * - slot decision that grants a readout, to its first ``cov_tvalid``
+     - 7 cycles
    * - readout request accepted to the first ``cov_tvalid``, no merge ready
      - 13, 12, 11 or 14 cycles for acceptance in phase 0, 1, 2 or 3
    * - each frame that a readout loses to a merge
@@ -807,7 +814,8 @@ its valid and ready are both high.
      - 8 to 10 ``hclk`` cycles
    * - ``rst_n`` low, last edge at which the SRS and readout request ports
        can transfer
-     - third ``clk`` edge
+     - third ``clk`` edge, and what they transfer at the first three edges is
+       dropped with the reset, with no result and no STATUS bit
    * - ``rst_n`` high, INIT_DONE set (two synchronizer edges and the
        64-cycle sweep)
      - 66th ``clk`` edge

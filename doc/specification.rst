@@ -406,22 +406,20 @@ frame only when its push and the covariance updates of its hop-last vector
 are far enough ahead of the decision. The interface gives the cycles under
 Latencies.
 
-Merges have priority over readouts. A waiting readout counts every frame
-that it loses, and the count holds at 64. From then on it takes the next frame
-in which its port is free, ahead of any merge. A port is free when it has no
-merge pending in phase 3 of the frame before the decision. Phase 3 is the one
-cycle in which a port whose merge has just written is free before the beat 0
-of its next vector issues, so a readout finds its port free at least once per
-merge of that port. A vector whose beat 0 issues after that sample reaches the
-covariance banks at least three frames after the read frame, so the readout
-still returns whole vectors.
+Merges have priority over readouts. A waiting readout counts every slot
+decision after its acceptance that does not grant it, and the count holds
+at 64. From then on it takes the next frame in which its port is free,
+ahead of any merge. A port is free when it has no merge pending in phase 3
+of the frame before the decision. Phase 3 is the one cycle in which a port
+whose merge has just written is free before the beat 0 of its next vector
+issues, so a readout finds its port free at least once per merge of that
+port. A vector whose beat 0 issues after that sample reaches the covariance
+banks at least three frames after the read frame, so the readout still
+returns whole vectors.
 
 A readout therefore waits at most 64 frames plus the time until its port's
 merge has written, which is at most 34 frames because the queue holds one
-merge per port. Merges lose at most one frame in 65 to readouts. A source that
-ends a hop of the same port in every frame keeps that port pending, and a
-readout of it then waits until the source leaves the port alone for 12 frames
-(interface, section Special cases).
+merge per port. Merges lose at most one frame in 65 to readouts.
 
 A readout of port p reads entries 0 to NB-1 in phase 1 and NB to E-1 in phase
 3 of its frame, and takes p's beam set when the frame is granted. It returns
@@ -437,8 +435,8 @@ until phase 2 of the merge's write frame. While it is pending:
   the input slice, and ``s_axis_srs_tready`` then stays low. Every vector
   behind it waits at the source. The held beat moves on in phase 0 of the frame
   after the merge's writes, and beat 1 can be accepted in the next cycle.
-* A readout request for p waits. The frames in which it waits for this reason
-  count towards its 64 like any other lost frame.
+* A readout request for p waits. The slot decisions that pass meanwhile count
+  towards its 64 like any other that does not grant it.
 
 Readout
 -------
@@ -487,11 +485,12 @@ under Waits:
   every frame. Each readout that ages out puts the merge queue one frame
   further behind, and the queue never catches up while this traffic lasts.
   Once the lag passes 20 frames the next vector of a port can arrive before
-  its merge has written, and the input slows to about 64 vectors in 65
-  frames. Readouts are still served, each within 64 frames plus the time until
-  its port's merge has written.
+  its merge has written, and the input slows to no less than 64 vectors in
+  65 frames. Readouts are still served, each within 64 frames plus the time
+  until its port's merge has written.
 * One-vector hops of a single port, back to back, keep that port pending
-  almost all the time. A readout of that port waits until the source pauses.
+  almost all the time. A readout of that port still finds it free once per
+  merge.
 
 Registers and resets
 --------------------
