@@ -302,17 +302,100 @@ foreach {iterm stages} $early_pins {
 
 # CLOCK FANOUT
 # Repair leaves clock nets alone, so a tree buffer over the SDC's fanout
-# limit would reach sign-off.
+# limit would reach sign-off. Clusters of 20 sinks still leave the odd leaf
+# net over it, so such a net is split: a copy of its driving buffer, on the
+# same input net, takes the loads on one side of the middle of the net's
+# wider span, and each buffer stands at the median of its own loads.
 set max_fanout 24
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc median_xy {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [clock_loads $net]
+  if {[llength $loads] <= $max_fanout} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  if {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0]} {
+    set axis 1
+  } else {
+    set axis 2
+  }
+  set sorted {}
+  foreach iterm $loads {
+    lappend sorted [list $iterm [lindex [$iterm getAvgXY] $axis]]
+  }
+  set sorted [lsort -integer -index 1 $sorted]
+  set half [expr {[llength $sorted] / 2}]
+  set moved {}
+  set kept {}
+  foreach entry [lrange $sorted $half end] {
+    lappend moved [lindex $entry 0]
+  }
+  foreach entry [lrange $sorted 0 [expr {$half - 1}]] {
+    lappend kept [lindex $entry 0]
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  lassign [median_xy $moved] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  lassign [median_xy $kept] x y
+  $driver setLocation $x $y
+  puts "cts: clock net [$net getName] with [llength $loads] loads split, [llength $moved] moved to [$copy getName]"
+  incr split
+}
+puts "cts: $split clock nets split at the fanout limit"
+if {$split} {
+  estimate_parasitics -placement
+}
+
 set overloaded 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
+  set loads [llength [clock_loads $net]]
   if {$loads > $max_fanout} {
     puts "cts: clock net [$net getName] drives $loads loads"
     incr overloaded
