@@ -46,7 +46,7 @@
   "bench": {
     "top": "sca_tb",
     "files": [
-      "tb/sca_tb.sv"
+      "build/eco/tb/sca_tb.sv"
     ],
     "inc": [],
     "data": [

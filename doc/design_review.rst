@@ -182,17 +182,26 @@ Both changed the architecture and are fixed in the specification.
      - high
      - Each side passes the synchronized toggle of the other side through two
        more flops, cleared by its own copy of the other reset, so the reset
-       copy always arrives first. On the ``clk`` side the acknowledge toggle
-       is cleared by the core reset or the synchronized ``s_ahb_hresetn``,
-       and the two flops by the synchronized ``s_ahb_hresetn``. On the
-       ``hclk`` side the two flops are cleared by the synchronized ``rst_n``
-       only, because clearing them with ``s_ahb_hresetn`` as well would let a
-       read in the first cycle after that reset complete on the old
-       acknowledge and return stale data.
-     - ``rst_ahb``, with the reset asserted between ``hclk`` edges. The race
-       needs a synchronizer stage that resolves late, which neither the
-       simulation nor static timing shows, so the fix rests on the flop count
-       above and the minimum reset pulse widths of the interface.
+       copy always arrives first. The request toggle is cleared from
+       ``hresetn_q``, the one flop that samples the pin for the handshake and
+       starts the ``clk`` side's copy. On the ``clk`` side the acknowledge
+       toggle is cleared by the core reset or the synchronized
+       ``s_ahb_hresetn``, and the two flops by the synchronized
+       ``s_ahb_hresetn``. On the ``hclk`` side the two flops are cleared by
+       the synchronized ``rst_n``, and after ``s_ahb_hresetn`` until the
+       fourth edge after the last at which ``hresetn_q`` shows it, and no
+       access is issued before then, so an acknowledge raised before the
+       reset never completes an access after it (specification, Registers
+       and resets).
+     - ``rst_ahb``, with the reset asserted between ``hclk`` edges, also
+       behind a write that the core may have served and with the first
+       access on the first edge after release, and the white-box run
+       ``rst_ahb +late_reset_sample``, which makes ``hresetn_q`` take a fall
+       just ahead of an edge one edge after the slave's other flops and
+       checks that every serve matches one issued access. The race of a late
+       synchronizer stage itself shows in neither simulation nor static
+       timing, so the fix rests on the flop count above and the minimum reset
+       pulse widths of the interface.
 
 Findings on ECO 1
 -----------------

@@ -650,7 +650,8 @@ are counted from the change of the pin, because the slave sees it through two
        gets ERROR. From the fourth edge on it is served. The third edge can
        go either way.
      - Sampled on the first ``hclk`` edge at which ``s_ahb_hresetn`` is high,
-       it is taken and served normally, with up to two more wait states.
+       it is taken and served normally, with two more wait states (one more
+       on the second edge).
 
 When both resets are asserted, each does its own part.
 
@@ -811,7 +812,8 @@ its valid and ready are both high.
        ``s_ahb_hreadyout`` high
      - 8 ``hclk`` cycles (7 wait states)
    * - first access after ``s_ahb_hresetn``
-     - 8 to 10 ``hclk`` cycles
+     - 10 ``hclk`` cycles for an address phase on the first edge at which
+       ``s_ahb_hresetn`` is high, 9 on the second, 8 from the third on
    * - ``rst_n`` low, last edge at which the SRS and readout request ports
        can transfer
      - third ``clk`` edge, and what they transfer at the first three edges is

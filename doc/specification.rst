@@ -503,11 +503,15 @@ map and the outcome of each access under Registers and Resets.
   the core domain, then used synchronously. It resets the core, the banks (by
   an initialization sweep that writes zero to all 64 words of every bank), the
   beam-set table and the configuration.
-* ``s_ahb_hresetn`` is synchronous to ``hclk`` for its release and drives the
-  ``hclk`` registers directly. Its assertion may be asynchronous. It resets
-  the AHB-Lite slave and the handshake, and the configuration is kept. Its
-  copy for the core domain passes one ``hclk`` flop and then ``sca_sync``, so
-  the crossing starts at a register and not at the pin.
+* ``s_ahb_hresetn`` is synchronous to ``hclk`` for its release. Its assertion
+  may be asynchronous. It resets the AHB-Lite slave and the handshake, and the
+  configuration is kept. The pin resets the slave's state and outputs
+  directly, so an address phase on the first edge at which it is high is
+  taken. The handshake takes it from one ``hclk`` flop, ``hresetn_q``, which
+  clears the request toggle at the next edge and is also the start of the
+  copy for the core domain through ``sca_sync``. The crossing therefore starts
+  at a register and not at the pin, and both sides of the handshake are
+  cleared from one sample of the pin.
 * The bus pipeline has no reset.
 
 Each side of the handshake passes the other side's toggle through a two-flop
@@ -524,10 +528,13 @@ has moved. The flops of the handshake are cleared as follows.
      - cleared by
    * - request toggle
      - ``hclk``
-     - ``s_ahb_hresetn`` or the ``hclk`` copy of ``rst_n``
+     - ``hresetn_q`` showing ``s_ahb_hresetn``, or the ``hclk`` copy of
+       ``rst_n``
    * - two flops after the acknowledge synchronizer
      - ``hclk``
-     - the ``hclk`` copy of ``rst_n``
+     - the ``hclk`` copy of ``rst_n``, and from the edge after the first at
+       which ``hresetn_q`` shows ``s_ahb_hresetn`` to the fourth edge after
+       the last
    * - acknowledge toggle
      - ``clk``
      - the core reset or the ``clk`` copy of ``s_ahb_hresetn``
@@ -535,12 +542,38 @@ has moved. The flops of the handshake are cleared as follows.
      - ``clk``
      - the ``clk`` copy of ``s_ahb_hresetn``
 
-The acknowledge flops on the ``hclk`` side keep running through
-``s_ahb_hresetn`` on purpose. If that reset cleared them, a read in the first
-cycle after it could complete on the old acknowledge and return stale data.
-Left running, the old acknowledge reads as busy until the cleared toggle of
-the ``clk`` side arrives, which adds up to two wait states to the first access
-after the reset.
+An acknowledge that the core raised before ``s_ahb_hresetn`` can still be in
+the acknowledge synchronizer after the release, because the core serves an
+issued access until its copy of the reset arrives. Let L be the first
+``hclk`` edge at which ``hresetn_q`` shows the reset and M the last. The
+``clk`` copy shows it within two ``clk`` edges of L, three if its
+synchronizer resolves late, and the acknowledge toggle is cleared at the next
+edge, so its last change comes within four ``clk`` edges (3.3 ns) of L, before
+edge L + 2. The ``hclk`` synchronizer passes that change by edge L + 3, or
+L + 4 if it resolves late. The two flops behind it are cleared from L + 1 to
+M + 4, which covers L + 4 because M is not before L, and the slave issues no
+access before edge M + 4. From the issue on, the two flops hold either their
+cleared value or what the acknowledge toggle shows after its reset, so no
+acknowledge raised before the reset completes an access after it. This holds
+wherever in an access the reset comes, and also where ``hresetn_q`` takes an
+asynchronous fall one edge late and shows a reset of two sampled edges on one
+edge only.
+
+An address phase on the first edge at which the pin is high (M + 1) would be
+issued at M + 2, so the first access after the reset gets two more wait
+states: 10 ``hclk`` cycles from its address phase to the edge with
+``s_ahb_hreadyout`` high. An address phase on the second edge gets one more,
+and one from the third edge on none (interface, Latencies).
+
+The slave's state and output flops take the pin directly, so an asynchronous
+fall can reach them one edge before or after ``hresetn_q``. Where the state
+machine takes it first, an access issued at that edge is still served, as
+the interface allows for an access that waits for its acknowledge when the
+reset comes. An address phase offered while the pin is low is not taken and
+does not load the hold registers, which the core reads for that access.
+Where ``hresetn_q`` takes it first, the request toggle and its clearing
+follow ``hresetn_q`` alike, and the core's copy of the reset arrives before
+either.
 
 Each reset must last long enough for the other side to see it. The core reset
 must also outlast the crossing of the cleared request toggle, because it does
@@ -554,11 +587,13 @@ pulse widths that the interface requires under Resets:
   reset covers two. A pulse of 16 cycles leaves 4.8 cycles (3.9 ns), enough
   for one synchronizer on each side to resolve a cycle late. A shorter pulse
   can let the core serve the last register access again after its reset.
-* ``s_ahb_hresetn``. Its ``clk`` copy is taken from an ``hclk`` flop that
-  samples the pin on the edges that clear the request toggle, so the copy is
-  low for a whole ``hclk`` period (three ``clk`` cycles) per sampled edge and
-  the ``clk`` synchronizer always sees it. We still require two sampled edges,
-  which leaves the synchronizer a cycle of margin to resolve late.
+* ``s_ahb_hresetn``. Its ``clk`` copy is taken from ``hresetn_q``, the flop
+  whose sample clears the request toggle at the next edge, so the copy is low
+  for a whole ``hclk`` period (three ``clk`` cycles) per edge at which it
+  shows the reset, the ``clk`` synchronizer always sees it, and it clears the
+  two flops behind the request synchronizer before the cleared toggle reaches
+  them. We require two sampled edges, so that ``hresetn_q`` shows the reset
+  on at least one edge even where it takes the asynchronous fall late.
 
 Both clocks must run while either reset is asserted.
 
@@ -1023,7 +1058,13 @@ as further arguments, and the twelve runs together must take less than 40 s.
      - ``s_ahb_hresetn`` alone, asserted between ``hclk`` edges, with an
        access in flight, a transfer in the first cycle after release and CTRL
        read back, three times before and four times during the ``forget2``
-       case.
+       case. Before the case, 36 rounds in which the reset falls behind a
+       CTRL write, after the core may have served it, low on two or three
+       sampled edges, followed by a read of ID or a write of CTRL on the first
+       edge after release. After the case, a reset with no access in flight
+       after a STATUS write that a later event undoes, and a reset behind a
+       CTRL write with an address phase offered while the pin is low. Every
+       first access after release takes 8 to 10 ``hclk`` cycles.
    * - ``stalls +case=readout_live +gaps=20 +backpressure=60``
      - The ``readout_live`` case with idle cycles from the source before 20%
        of the beats and ``cov_tready`` low in 60% of cycles.

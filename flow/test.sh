@@ -5,20 +5,17 @@ NUM_CORES=${NUM_CORES:-4}
 mkdir -p build/ci
 source flow/steps.sh
 
+# PATCHED COPIES
+# The design and the bench are the frozen RTL and bench with the patches in
+# eco/, in copies under build/eco.
+step make eco-rtl eco-tb
+
 # SIGN-OFF ON RTL
 # The bench, coverage and mutants run beside the flow, at four cores each, so
 # that the landing check stays near 20 minutes.
 rtl_checks="lock,design,bench,mutants,coverage"
 signoff run signoff/sca.toml --only $rtl_checks -j $NUM_CORES > build/ci/signoff_rtl.log 2>&1 &
 rtl_job=$!
-
-# ECO 1 ON RTL
-# The patched copy of the RTL, its lock, design and bench, after the run
-# above so that the two share no build folder at once.
-step make eco1-rtl
-(wait_for=$rtl_job; while kill -0 $wait_for 2>/dev/null; do sleep 5; done
- signoff run signoff/sca_eco1.toml --only lock,design,bench -j $NUM_CORES) > build/ci/signoff_eco1_rtl.log 2>&1 &
-eco1_job=$!
 
 # MODEL
 step /usr/bin/python3 -m pytest -q -p no:cacheprovider model
@@ -40,16 +37,6 @@ else
   cat build/ci/signoff_rtl.log
   failed=$((failed + 1))
   echo "== failed: signoff run signoff/sca.toml --only $rtl_checks"
-fi
-
-echo "== signoff run signoff/sca_eco1.toml --only lock,design,bench"
-if wait $eco1_job; then
-  cat build/ci/signoff_eco1_rtl.log
-  passed=$((passed + 1))
-else
-  cat build/ci/signoff_eco1_rtl.log
-  failed=$((failed + 1))
-  echo "== failed: signoff run signoff/sca_eco1.toml --only lock,design,bench"
 fi
 
 finish

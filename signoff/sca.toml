@@ -38,13 +38,16 @@ name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
 # WHITE-BOX CHECKS
-# The checks in tb/sca_checks.sv are bound inside the design, which the bench
-# must not do because it also runs on the netlists. Coverage runs them on the
-# RTL. The mutant runs use a flattened netlist, where the binds find no module.
+# The checks in build/eco/tb/sca_checks.sv and build/eco/tb/sca_regs_checks.sv
+# are bound inside the design, which the bench must not do because it also
+# runs on the netlists. Coverage runs them on the RTL. The mutant runs use a
+# flattened netlist, where the binds find no module. +late_reset_sample makes
+# hresetn_q take a fall of s_ahb_hresetn just ahead of an hclk edge one edge
+# after the slave's other flops.
 [[extra_bench]]
 top = "sca_tb"
-files = ["tb/sca_tb.sv", "tb/sca_checks.sv"]
-plusargs = ["+test=hopend_burst", "+test=rst_core +case=merge_sets"]
+files = ["build/eco/tb/sca_tb.sv", "build/eco/tb/sca_checks.sv", "build/eco/tb/sca_regs_checks.sv"]
+plusargs = ["+test=hopend_burst", "+test=rst_core +case=merge_sets", "+test=rst_ahb +case=forget2 +late_reset_sample"]
 
 # The scan inputs have no functional budget of their own. In func they reach
 # only deselected SI pins, and the SDC gives them the bus and AHB budgets.
