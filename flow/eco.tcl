@@ -172,6 +172,45 @@ median and moved there: %s" [llength $clock_moved] $clock_slew_limit $clock_move
 [expr {[llength $clock_moved] ? [join $clock_moved {, }] : "none"}]]
 puts [lindex $summary end]
 
+# PORT BUFFERS
+# Every input port that switches meets a buffer before any logic. The tree
+# stage's scan restitch (flow/scan_order.tcl) joins each chain's first flop
+# to its scan input's own net and removes the port buffer, which hold repair
+# puts back only where the first flop needs a hold buffer: on release-1.5,
+# scan_in[7] reached the SI pin of u_regs/held_write directly. Such a port
+# gets a buffer beside its pin, which then drives every load that is not a
+# buffer.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set port_buffered {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk hclk}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+  set logic {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend logic $iterm
+    }
+  }
+  if {![llength $logic]} continue
+  regsub -all {[][]} [$bterm getName] _ suffix
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$suffix]
+  set buffered [odb::dbNet_create $block port_buffered_$suffix]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $logic {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend port_buffered "[$bterm getName] ([llength $logic] loads)"
+}
+lappend summary "eco: [llength $port_buffered] input ports without a buffer given one:\
+[expr {[llength $port_buffered] ? [join $port_buffered {, }] : "none"}]"
+puts [lindex $summary end]
+
 set summary [concat $summary [report_state "after repair"]]
 lappend summary "eco: SLVT [slvt_count] of [llength [$block getInsts]] cells"
 
