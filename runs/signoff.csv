@@ -2,19 +2,19 @@ name,figure,value
 sca,bench_burst_cycles_per_vector,4
 sca,bench_cycles_per_vector,4
 sca,bench_hold_cycles_per_vector,4
-sca,cell_area_um2,12943
+sca,cell_area_um2,12935.4
 sca,core_area_um2,26206.2
 sca,die_area_um2,26920.4
 sca,excepted_endpoints,64
-sca,exceptions,16
-sca,hold_slack_ns,0.00327
+sca,exceptions,15
+sca,hold_slack_ns,0.003158
 sca,max_delays_ns,0.8138
 sca,period_ns,0.8138
-sca,power_mw,105.009
-sca,setup_slack_ns,0.010331
-sca,synth_cells,85188
-sca,timed_endpoints,57130
-sca,wire_length_um,656305
+sca,power_mw,77.7934
+sca,setup_slack_ns,0.011463
+sca,synth_cells,85227
+sca,timed_endpoints,57312
+sca,wire_length_um,659697
 sca_eco1,bench_burst_cycles_per_vector,4
 sca_eco1,bench_cycles_per_vector,4
 sca_eco1,bench_hold_cycles_per_vector,4
