@@ -316,7 +316,7 @@ clock pins of the seven macros toggled in every cycle and took 46.3 of the
 block's 104.2 mW on the workload at TT. In that workload the read enable
 (``ren_in``) is high in 52% of cycles in the covariance banks and 31% in the
 power banks, and the write enable (``wen_in``) in 52% and 42%. Gating each pin
-with its own enable is estimated to save about 26 mW. The goal of release 1.4
+with its own enable is estimated to save about 26 mW. The goal from release 1.4
 is at most 82.0 mW on the same workload at TT.
 
 ``sca_ram_64x64`` holds two gates, each driving one macro clock pin:
@@ -881,9 +881,12 @@ the whole die, because the registers on port paths sit at all four edges and
 must arrive within 40 ps of the mean arrival, which is 5% of the period. The
 clock gates of ``sca_clock_gate`` are part of this tree.
 
-The clock pins of the seven macros (``rclk`` and ``wclk``) are left off the
-tree while it is built. They are then tied to a point of the tree about 40 ps
-ahead of the mean arrival at their bank's flops. The reason is hold at the
+The clock pins of the seven macros (``rclk`` and ``wclk``) are each driven by
+a clock gate of their own (Accumulator bank, Register-file clock gates). The
+gates' clock inputs are left off the tree while it is built. Each gate is
+then placed at a point of the tree, and fed from it, chosen for the gate's
+delay so that its pin sits about 40 ps ahead of the mean arrival at the
+bank's flops. The reason is hold at the
 macro inputs at FF. The macro needs 50 ps of hold plus 10% for its typical
 view and 8 ps of uncertainty, 63 ps in all. The registers that drive its pins
 give only 27 to 42 ps of clock-to-output at FF after the early derate. That
@@ -901,16 +904,13 @@ estimate), before OCV on the clock at FF.
 A macro input that still misses hold gets a copy of R1 for itself, and the
 delay cells go on that copy instead of the loop.
 
-Up to release 1.3 the two clock pins of a macro hang on a BUFx4 of their
-own, driven from the tree tap chosen for that macro. In release 1.4 the
-macro's two clock gates take the place of this buffer, each driving one pin
-from a tap chosen again for the delay of the gate, so that the pins still lead
-their bank's flops by about 40 ps at SS and at FF.
-
 The ``hclk`` root is at the east edge, next to the AHB-Lite pins. Its tree
 serves the slave and its half of the handshake, and its port registers are
 held to the same 40 ps. In shift mode both clocks run at 10 ns on the same
-trees, and ``test_mode`` opens the clock gates.
+trees, and ``test_mode`` opens the clock gates. The shift constraints time
+``test_mode`` as an input rather than hold it by case analysis, so that the
+clock passes the gates in the timer and the registers behind them are
+checked for setup and hold in shift mode too.
 
 Timing budgets
 --------------
