@@ -65,24 +65,6 @@ def main():
             cell_shapes.setdefault(box.getTechLayer().getName(), []).append(
                 (xs[0] - margin, ys[0] - margin, xs[1] + margin, ys[1] + margin))
 
-    # NETS BESIDE THE NEW WIRES
-    # The router does not hold its new wires to end-of-line and corner
-    # spacing against held wires: on release-1.5, the new net of the port
-    # buffer on scan_in[7] ended on M4 next to a held wire of net2781
-    # (Lef58EolKeepOut, Lef58SpacingEndOfLine at sign-off). A routed net with
-    # a shape within 0.2 um of a guide of a net to route, on the guide's
-    # layer, is therefore routed again too, from its own guides.
-    guide_margin = block.micronsToDbu(0.2)
-    guide_shapes = {}
-    for net in block.getNets():
-        if net.isSpecial() or net.getWire() is not None:
-            continue
-        for guide in net.getGuides():
-            box = guide.getBox()
-            guide_shapes.setdefault(guide.getLayer().getName(), []).append(
-                (box.xMin() - guide_margin, box.yMin() - guide_margin,
-                 box.xMax() + guide_margin, box.yMax() + guide_margin))
-
     # Each shape as (via or None, x, y, layer, box, boxes by layer name).
     def wire_shapes(wire):
         shapes = []
@@ -106,10 +88,10 @@ def main():
                     shapes.append((None, 0, 0, layer, box, [(layer.getName(), box)]))
         return shapes
 
-    def touches(shapes, boxes_by_layer):
+    def on_cells(shapes):
         for shape in shapes:
             for layer, (bx0, by0, bx1, by1) in shape[5]:
-                for x0, y0, x1, y1 in boxes_by_layer.get(layer, ()):
+                for x0, y0, x1, y1 in cell_shapes.get(layer, ()):
                     if bx1 >= x0 and bx0 <= x1 and by1 >= y0 and by0 <= y1:
                         return True
         return False
@@ -120,7 +102,6 @@ def main():
     # plain wires of special nets when it writes its result back.
     held = []
     on_changed = []
-    beside_guides = []
     to_route = 0
     for net in block.getNets():
         if net.isSpecial():
@@ -131,14 +112,9 @@ def main():
                 to_route += 1
             continue
         shapes = wire_shapes(wire)
-        if touches(shapes, cell_shapes):
+        if on_cells(shapes):
             odb.dbWire_destroy(wire)
             on_changed.append(net.getName())
-            to_route += 1
-            continue
-        if touches(shapes, guide_shapes):
-            odb.dbWire_destroy(wire)
-            beside_guides.append(net.getName())
             to_route += 1
             continue
         guides = [(g.getLayer(), g.getViaLayer(), g.getBox(), g.isCongested(), g.isJumper(),
@@ -155,7 +131,6 @@ def main():
         held.append((net, wire, guides))
     report(f"eco route held: {to_route} nets to route, {len(on_changed)} of them routed nets with wires on"
            f" the {cell_count} changed cells ({', '.join(on_changed) if on_changed else 'none'}),"
-           f" {len(beside_guides)} routed nets beside their guides,"
            f" {len(held)} routed nets held as special wiring")
 
     # DETAILED ROUTE
