@@ -350,9 +350,10 @@ holds ``rdata_out`` until its next read, and the bank takes the macro's data
 only in the cycle after a read, through a forwarding select that is set by
 that read. The bank therefore behaves as in release 1.3, cycle for cycle.
 
-The frozen RTL is not changed. The gates come as a patch to a copy of it, and
-the change is built as an ECO on the routed database of release 1.3 and signed
-off as the level ``sca_eco1``. The place of the gates on the tree is given
+The frozen RTL is not changed. The gates come as a patch to a copy of it. In
+release 1.4 they were built as an ECO on the routed database of release 1.3
+(level ``sca_eco1``); from release 1.5 the patched copy goes through the
+whole flow and level ``sca``. The place of the gates on the tree is given
 under Clock tree.
 
 Bank ports by phase

@@ -814,3 +814,39 @@ Runs
      - sca_eco1: LVS 3 shorts, DRC and routing spacing, 30 SE pins over the slew limit
      - SIGNOFF PASS sca (28 passed, 104.24 mW); SIGNOFF FAIL sca_eco1 (24 passed, 77.95 mW)
      - release-1.4
+   * - release-1.5a (make gds NUM_CORES=14 from a fresh clone of 70dc33f)
+     - tree stage, stopped on its fanout check (25 loads)
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not run
+     - not judged
+     - release-1.5
+   * - release-1.5 (the same folder, make gds at fce06ae from the tree stage; signoff run --record at 8bf695f)
+     - sign-off of sca with --record
+     - +11.5 at SS
+     - 0.0
+     - +3.2 at FF
+     - 0
+     - DRC and LVS pass; routing 0; electrical:port_buffers fails on scan_in[7]
+     - SIGNOFF FAIL, 26 passed; 77.79 mW; figures in runs/signoff.csv
+     - release-1.5
+   * - release-1.5b (the same folder, make gds at 17eeef8 from the ECO sessions; make signoff at d613348)
+     - sign-off of sca; the project's checks stopped
+     - +11.5 at SS
+     - 0.0
+     - +3.2 at FF
+     - 0
+     - DRC and LVS pass; routing 4 end-of-line violations on M4 (port buffer net against a held wire)
+     - SIGNOFF FAIL, 27 passed; 77.80 mW; best layout of release 1.5
+     - release-1.5
+   * - release-1.5c (the same folder, make gds at ec107c9 from the ECO sessions; make signoff at b441ec8)
+     - sign-off of sca and the project's checks
+     - +11.5 at SS
+     - 0.0
+     - +3.2 at FF
+     - 0
+     - LVS passes; routing 43 violations, DRC 3 markers of M3.S.6 (373 held nets routed again)
+     - SIGNOFF FAIL, 26 passed; 77.80 mW, IR 1.67%; the release of nets is reverted
+     - release-1.5
