@@ -23,8 +23,8 @@ integration notes are `doc/integration.rst`. Run records are in `runs/`.
 
 ## Status
 
-The RTL and the bench are frozen at commit 50fb823, and the outline is fixed
-at 138.672 x 194.130 um. The design is the frozen RTL with the patches
+The RTL is frozen at commit 50fb823, the RTL and the bench are locked, and
+the outline is fixed at 138.672 x 194.130 um. The design is the frozen RTL with the patches
 `eco/rtl.patch` (the register files' clock gates, ECO 1) and
 `eco/handshake.patch` (the register handshake against the AHB reset), which
 `make eco-rtl` applies to a copy in `build/eco/rtl`; the bench is the frozen
@@ -65,8 +65,8 @@ changes:
   the tree is built and stand on taps chosen for a 40 ps lead, in place of
   the macro clock buffers; a clock net over the fanout limit is split.
 - ECO stage. An input port without a buffer gets one (`scan_in[7]`, whose
-  buffer the scan restitch removes), and the held route of the changed nets
-  also routes the held nets beside their guides.
+  buffer the scan restitch removes), routed by the held route of the
+  changed nets.
 
 **Release 1.4 is not signed off**, and its layout is no longer built.
 Release 1.4 is release 1.3's layout with ECO 1 made as a functional ECO
