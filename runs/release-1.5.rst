@@ -291,7 +291,10 @@ database after the sign-off; its cells are ``release-1.5b``'s.
      - ran; the seven register files take 21.10 mW by Liberty (27.1% of
        the 77.8 mW), the clock-tree buffers 2,347 cells
    * - ``make views``, ``make views-check``
-     - not finished at this record
+     - views written; the read-back gives 10 passed, 0 failed
+
+``make signoff`` of ``release-1.5c`` ended with 11 steps passed and 1 failed,
+the sign-off.
 
 The lead of ``u_cov_bank[1]``'s ``rclk`` (68.4 ps at SS) and of
 ``u_pwr_bank[2]`` and ``[3]`` (51 to 59 ps) stand well over the aim of

@@ -119,7 +119,7 @@ restarts and was stopped in its full ECO route.
 | per-bank loop slack at SS with OCV | macro to R1 +92.2 to +177.6 ps, R1 to R1 +245.0 to +284.7 ps (extracted) | `make loops` in `release-1.5c` | ec107c9 |
 | macro clock pins about 40 ps ahead of their bank's flops | 32.9 to 68.4 ps at SS, 24.4 to 44.4 ps at FF (extracted); macro input hold at least +5.7 ps at FF | `make macro-clock` in `release-1.5c` | ec107c9 |
 | SLVT at most 25% of cells | 2.27% of 88,573 standard cells (2.15% of their area) | `make design-report` in `release-1.5c` | ec107c9 |
-| hand-off views read back | `make views` and `make views-check` of `release-1.5c` had not finished at this record | | |
+| hand-off views read back | `make views-check`: 10 passed, 0 failed | `make views` in `release-1.5c` | ec107c9 |
 
 `release-1.5b` and `release-1.5c` have the same cells and differ in the
 wires of the ECO route, so the figures of `release-1.5c` that the
