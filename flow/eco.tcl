@@ -173,13 +173,10 @@ median and moved there: %s" [llength $clock_moved] $clock_slew_limit $clock_move
 puts [lindex $summary end]
 
 # PORT BUFFERS
-# Every input port that switches meets a buffer before any logic. The tree
-# stage's scan restitch (flow/scan_order.tcl) joins each chain's first flop
-# to its scan input's own net and removes the port buffer, which hold repair
-# puts back only where the first flop needs a hold buffer: on release-1.5,
-# scan_in[7] reached the SI pin of u_regs/held_write directly. Such a port
-# gets a buffer beside its pin, which then drives every load that is not a
-# buffer.
+# Every input port that switches meets a buffer before any logic. A port
+# that an earlier stage left without one gets a buffer beside its pin, which
+# then drives every load that is not a buffer. The scan restitch of the tree
+# stage keeps the port buffers, so this normally finds none.
 set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set port_buffered {}
 foreach bterm [$block getBTerms] {

@@ -131,7 +131,9 @@ proc scan_order_chains {chain_file out_file} {
 
   # Restitch. Each scan input is taken off its net first, then joined to the
   # output of the flop before it. A buffer that fed scan inputs alone is
-  # removed with its net.
+  # removed with its net. The first flop of a chain is joined to the output
+  # of its scan input's port buffer, which stays, because every input port
+  # must meet a buffer first.
   set old_nets {}
   foreach chain $new_chains {
     foreach inst [lindex $chain 1] {
@@ -147,6 +149,14 @@ proc scan_order_chains {chain_file out_file} {
   foreach chain $new_chains {
     lassign $chain clock chain_members
     set net [[$block findBTerm "scan_in\[$i\]"] getNet]
+    set port_loads [$net getITerms]
+    if {[llength $port_loads] != 1 || ![regexp {^BUF} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+      error "scan order: scan_in\[$i\] drives [llength $port_loads] pins where its port buffer was expected"
+    }
+    set net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      error "scan order: the port buffer of scan_in\[$i\] drives no net"
+    }
     set previous {}
     foreach inst $chain_members {
       [$inst findITerm SI] connect $net
