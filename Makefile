@@ -4,14 +4,15 @@ NUM_CORES ?= 4
 # RTL AND BENCH OF RELEASE 1.6
 # The RTL and the bench are frozen. The design is the frozen RTL with the
 # patches below, applied to a copy in build/eco/rtl, and the bench is the
-# frozen bench with eco/tb.patch, in build/eco/tb:
-#   eco/rtl.patch        register-file clock gates (ECO 1, release 1.4)
-#   eco/handshake.patch  register handshake against the AHB reset (release 1.5)
+# frozen bench with eco/tb.patch and eco/tb_release.patch, in build/eco/tb:
+#   eco/rtl.patch            register-file clock gates (ECO 1, release 1.4)
+#   eco/handshake.patch      register handshake against the AHB reset (release 1.5)
 #   eco/reset_release.patch  release of the request flops after the AHB reset (release 1.6)
+#   eco/tb_release.patch     bench: late request sample after a one-edge AHB reset (release 1.6)
 ECO_RTL     := build/eco/rtl
 ECO_TB      := build/eco/tb
 RTL_PATCHES := eco/rtl.patch eco/handshake.patch eco/reset_release.patch
-TB_PATCHES  := eco/tb.patch
+TB_PATCHES  := eco/tb.patch eco/tb_release.patch
 FROZEN_RTL  := $(sort $(wildcard rtl/*.sv))
 FROZEN_TB   := $(sort $(wildcard tb/*.sv))
 RTL_DIR     ?= $(ECO_RTL)

@@ -187,7 +187,9 @@ Both changed the architecture and are fixed in the specification.
        starts the ``clk`` side's copy. On the ``clk`` side the acknowledge
        toggle is cleared by the core reset or the synchronized
        ``s_ahb_hresetn``, and the two flops by the synchronized
-       ``s_ahb_hresetn``. On the ``hclk`` side the two flops are cleared by
+       ``s_ahb_hresetn`` until two ``clk`` edges after its release, since
+       the last clearing of the request toggle leaves ``hclk`` on the edge
+       that releases the copy. On the ``hclk`` side the two flops are cleared by
        the synchronized ``rst_n``, and after ``s_ahb_hresetn`` until the
        fourth edge after the last at which ``hresetn_q`` shows it, and no
        access is issued before then, so an acknowledge raised before the
@@ -197,11 +199,13 @@ Both changed the architecture and are fixed in the specification.
        behind a write that the core may have served and with the first
        access on the first edge after release, and the white-box run
        ``rst_ahb +late_reset_sample``, which makes ``hresetn_q`` take a fall
-       just ahead of an edge one edge after the slave's other flops and
-       checks that every serve matches one issued access. The race of a late
-       synchronizer stage itself shows in neither simulation nor static
-       timing, so the fix rests on the flop count above and the minimum reset
-       pulse widths of the interface.
+       just ahead of an edge one edge after the slave's other flops, holds
+       the first flop of the request synchronizer over one ``clk`` edge after
+       a release that ``hresetn_q`` showed on one edge, and checks that every
+       serve matches one issued access. A late synchronizer stage shows in
+       neither simulation nor static timing unless it is forced, so the fix
+       rests on the flop count above and the minimum reset pulse widths of
+       the interface.
 
 Findings on ECO 1
 -----------------

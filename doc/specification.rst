@@ -541,7 +541,8 @@ has moved. The flops of the handshake are cleared as follows.
      - the core reset or the ``clk`` copy of ``s_ahb_hresetn``
    * - two flops after the request synchronizer
      - ``clk``
-     - the ``clk`` copy of ``s_ahb_hresetn``
+     - the ``clk`` copy of ``s_ahb_hresetn``, until two ``clk`` edges after
+       it is released
 
 An acknowledge that the core raised before ``s_ahb_hresetn`` can still be in
 the acknowledge synchronizer after the release, because the core serves an
@@ -595,6 +596,21 @@ pulse widths that the interface requires under Resets:
   two flops behind the request synchronizer before the cleared toggle reaches
   them. We require two sampled edges, so that ``hresetn_q`` shows the reset
   on at least one edge even where it takes the asynchronous fall late.
+
+On the way out of ``s_ahb_hresetn`` the copy must release the two flops only
+after the cleared toggle has passed the synchronizer. The request toggle is
+cleared for the last time on the edge at which ``hresetn_q`` rises, and
+that edge also releases the ``clk`` copy. Both crossings are held to one
+``clk`` period, so the cleared toggle can be taken one ``clk`` edge after the
+copy, and the first stage of its synchronizer can resolve a cycle late. The
+two flops behind the request synchronizer are therefore released two ``clk``
+edges after the copy, when the synchronizer shows the cleared toggle. Where
+``hresetn_q`` shows the reset on two edges or more, the toggle is cleared an
+``hclk`` period before the release and the delay is not needed. It matters
+for a reset that ``hresetn_q`` shows on one edge only. The two flops follow
+the synchronizer again within 5.7 ns of the release edge (M + 1), even with
+a late first stage, which is before an access can be issued at M + 4, so the
+first access keeps its latency.
 
 Both clocks must run while either reset is asserted.
 

@@ -1,5 +1,6 @@
-# Release 1.5: the frozen RTL with eco/rtl.patch (the register files' clock
-# gates) and eco/handshake.patch (the register handshake against the AHB
+# Release 1.6: the frozen RTL with eco/rtl.patch (the register files' clock
+# gates), eco/handshake.patch (the register handshake against the AHB reset)
+# and eco/reset_release.patch (the release of the request flops after the AHB
 # reset), applied by make to a copy in build/eco/rtl, through the whole flow.
 include = "signoff/sca.limits.toml"
 design = "design.json"
@@ -43,7 +44,9 @@ model = ["sim/fakeregfile_64x64.sv"]
 # runs on the netlists. Coverage runs them on the RTL. The mutant runs use a
 # flattened netlist, where the binds find no module. +late_reset_sample makes
 # hresetn_q take a fall of s_ahb_hresetn just ahead of an hclk edge one edge
-# after the slave's other flops.
+# after the slave's other flops, and after a release that hresetn_q showed on
+# one edge it holds the first flop of the request synchronizer over one clk
+# edge.
 [[extra_bench]]
 top = "sca_tb"
 files = ["build/eco/tb/sca_tb.sv", "build/eco/tb/sca_checks.sv", "build/eco/tb/sca_regs_checks.sv"]

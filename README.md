@@ -25,10 +25,12 @@ integration notes are `doc/integration.rst`. Run records are in `runs/`.
 
 The RTL is frozen at commit 50fb823, the RTL and the bench are locked, and
 the outline is fixed at 138.672 x 194.130 um. The design is the frozen RTL with the patches
-`eco/rtl.patch` (the register files' clock gates, ECO 1) and
-`eco/handshake.patch` (the register handshake against the AHB reset), which
-`make eco-rtl` applies to a copy in `build/eco/rtl`; the bench is the frozen
-bench with `eco/tb.patch`, in `build/eco/tb` (`make eco-tb`).
+`eco/rtl.patch` (the register files' clock gates, ECO 1),
+`eco/handshake.patch` (the register handshake against the AHB reset) and
+`eco/reset_release.patch` (the release of the request flops after the AHB
+reset), which `make eco-rtl` applies to a copy in `build/eco/rtl`; the bench
+is the frozen bench with `eco/tb.patch` and `eco/tb_release.patch`, in
+`build/eco/tb` (`make eco-tb`).
 
 **Release 1.5 is not signed off.** Its best layout, `release-1.5b`
 (commit 17eeef8), passes 27 checks of `signoff run signoff/sca.toml`,
@@ -206,7 +208,7 @@ Python 3.
 
     make test        # what CI runs: .ci/run calls it
     make eco-rtl     # the frozen RTL with the patches of eco/, in build/eco/rtl
-    make eco-tb      # the frozen bench with eco/tb.patch, in build/eco/tb
+    make eco-tb      # the frozen bench with the patches of eco/, in build/eco/tb
     make place       # synthesis, floorplan, power grid, scan and placement
     make cts groute  # clock tree; global route and its repair
     make route       # detailed route (ROUTE_CORES threads)
