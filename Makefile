@@ -200,7 +200,7 @@ SETTINGS_eco = $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CLOCK_SLEW_MARGIN) $
 $(FLOW)/7_route.spef: $(call hash,$(FLOW)/stage.env $(FLOW)/7_route.odb flow/extract.tcl)
 	$(STAGE_ENV) EXTRACT_DB=$(FLOW)/7_route.odb EXTRACT_SPEF=$@ $(call OPENROAD,7_extract) flow/extract.tcl
 
-$(FLOW)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_route.odb $(FLOW)/7_route.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route_held.py flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
+$(FLOW)/7_eco.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_route.odb $(FLOW)/7_route.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route_held.py flow/eco_route_check.py flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
   $(HASHES)/eco.settings
 	$(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) ECO_INPUT=7_route.odb ECO_CLOCK_SLEW_MARGIN=$(ECO_CLOCK_SLEW_MARGIN) \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) \
@@ -232,7 +232,7 @@ ECO_LAST_ENV = $(ROUTE_ENV) NUM_CORES=$(ROUTE_CORES) FLOW_DIR=$(FLOW)/eco_last \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) \
   ECO_VT_RECOVERY_SLACK=$(ECO_VT_RECOVERY_SLACK)
 
-$(FLOW)/7_eco_last.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_eco.odb $(FLOW)/7_eco.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route_held.py flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
+$(FLOW)/7_eco_last.odb: $(call hash,$(FLOW)/stage.env $(FLOW)/route.env $(FLOW)/7_eco.odb $(FLOW)/7_eco.spef flow/eco_load.tcl flow/eco_swap.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route_held.py flow/eco_route_check.py flow/eco_route.sh flow/compare_wires.py flow/corners.tcl flow/legalize.tcl flow/sca_func.sdc) \
   $(HASHES)/eco.settings
 	rm -rf $(FLOW)/eco_last && mkdir -p $(FLOW)/eco_last/reports $(FLOW)/eco_last/logs
 	ln -s ../7_eco.odb $(FLOW)/eco_last/7_eco_input.odb

@@ -27,12 +27,23 @@ fi
 
 # HELD ROUTE
 # The changed nets are routed with every other net held as special wiring
-# (flow/eco_route_held.py), so that the router rips up no routed net. Where
-# that ends with violations or stops, the attempts below follow.
+# (flow/eco_route_held.py), so that the router rips up no routed net. The
+# router's check with every net plain (flow/eco_route_check.py) follows,
+# since the router does not hold the new wires to every rule against the
+# held ones. Where either finds a violation or stops, the attempts below
+# follow. On release-1.6a the check found 4 violations with a routed net,
+# and a second held route with those held nets routed too found 9.
 log=$FLOW_DIR/logs/7_eco_route_held.log
 start=$(date +%s)
-if openroad -python -exit -threads "$NUM_CORES" flow/eco_route_held.py >"$log" 2>&1; then
-  echo "eco route: the held route took $(( $(date +%s) - start )) s" | tee -a "$report"
+status=0
+openroad -python -exit -threads "$NUM_CORES" flow/eco_route_held.py >"$log" 2>&1 || status=$?
+if [ "$status" = 0 ]; then
+  log=$FLOW_DIR/logs/7_eco_route_check.log
+  openroad -python -exit -threads "$NUM_CORES" flow/eco_route_check.py >"$log" 2>&1 || status=$?
+  grep '^eco route check' "$log" || true
+fi
+if [ "$status" = 0 ]; then
+  echo "eco route: the held route and its check took $(( $(date +%s) - start )) s" | tee -a "$report"
   python3 flow/compare_wires.py "$FLOW_DIR/7_eco_route_before.def" "$FLOW_DIR/7_eco_route_after.def" \
     --list "$FLOW_DIR/reports/7_eco_route_nets.txt" | tee -a "$report"
   rm -f "$FLOW_DIR/7_eco_route_before.def" "$FLOW_DIR/7_eco_route_after.def"

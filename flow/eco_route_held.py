@@ -6,6 +6,10 @@ nets around it, and a routed net without guides then has no access point
 treats as fixed, so that it routes the nets without wires alone. The held
 nets get their plain wiring back unchanged: their own wires are never
 touched, and the special copies are removed after the route.
+
+The router does not hold new wires to the corner-spacing and end-of-line
+rules against special wiring (release-1.5b, release-1.6a), so
+flow/eco_route_check.py checks the result with every net plain.
 """
 import os
 import sys
@@ -129,6 +133,8 @@ def main():
         wire.detach()
         net.setSpecial()
         held.append((net, wire, guides))
+    routed = [net for net in block.getNets()
+              if not net.isSpecial() and net.getWire() is None and net.getGuides()]
     report(f"eco route held: {to_route} nets to route, {len(on_changed)} of them routed nets with wires on"
            f" the {cell_count} changed cells ({', '.join(on_changed) if on_changed else 'none'}),"
            f" {len(held)} routed nets held as special wiring")
@@ -163,6 +169,20 @@ def main():
     report(f"eco route held: {to_route} nets routed, {violations} violations left")
     if violations:
         sys.exit(f"eco route held: {violations} routing violations")
+
+    # BOX TO CHECK
+    # The routed nets and the box of their wires, 1 um wider on each side,
+    # for flow/eco_route_check.py.
+    boxes = [box for net in routed if net.getWire() is not None
+             for shape in wire_shapes(net.getWire()) for layer, box in shape[5]]
+    if not boxes:
+        sys.exit("eco route held: the routed nets have no wires to check")
+    grow = block.micronsToDbu(1.0)
+    area = (min(box[0] for box in boxes) - grow, min(box[1] for box in boxes) - grow,
+            max(box[2] for box in boxes) + grow, max(box[3] for box in boxes) + grow)
+    with open(os.path.join(flow_dir, "7_eco_route_routed.txt"), "w") as handle:
+        handle.write(" ".join(str(value) for value in area) + "\n")
+        handle.write("".join(net.getName() + "\n" for net in routed))
     design.evalTclString(f"write_def {flow_dir}/7_eco_route_after.def")
     design.evalTclString(f"check_antennas -report_file {report_dir}/7_eco_antenna.txt")
     design.writeDb(os.path.join(flow_dir, "7_eco.odb"))
