@@ -69,7 +69,7 @@ and adds the specified 2 mW on top. Up to release 1.3 both pins switch in
 every cycle (about 6.7 mW a macro at 1228.8 MHz). From release 1.4 each pin
 has a clock gate under the bank's read or write enable, so it switches only
 in the cycles that read or write, and the seven macros take 35.1 mW on the
-workload in release-1.5c (Liberty and the specified 2 mW each) instead of
+workload in release-1.6 (Liberty and the specified 2 mW each) instead of
 61.4 mW in release-1.3. The chip's drop down to the M9
 pins adds to the block's share, so the chip's grid must stay within the rest
 of the chip's budget.
@@ -79,13 +79,13 @@ of the chip's budget.
 
    * - figure
      - release 1.3
-     - release 1.5 (not signed off)
+     - release 1.6
    * - static drop on the worse rail
      - 2.72% (19.0 mV), release-1.3
-     - 1.67% (11.7 mV), release-1.5c
+     - 1.68% (11.7 mV), release-1.6
    * - power on the sustained workload at TT
      - 104.2 mW, release-1.3
-     - 77.8 mW, release-1.5b
+     - 78.2 mW, release-1.6
 
 Clocks
 ------

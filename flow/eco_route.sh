@@ -31,8 +31,7 @@ fi
 # router's check with every net plain (flow/eco_route_check.py) follows,
 # since the router does not hold the new wires to every rule against the
 # held ones. Where either finds a violation or stops, the attempts below
-# follow. On release-1.6a the check found 4 violations with a routed net,
-# and a second held route with those held nets routed too found 9.
+# follow.
 log=$FLOW_DIR/logs/7_eco_route_held.log
 start=$(date +%s)
 status=0

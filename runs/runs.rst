@@ -850,3 +850,21 @@ Runs
      - LVS passes; routing 43 violations, DRC 3 markers of M3.S.6 (373 held nets routed again)
      - SIGNOFF FAIL, 26 passed; 77.80 mW, IR 1.67%; the release of nets is reverted
      - release-1.5
+   * - release-1.6a (make gds NUM_CORES=14 from a fresh clone of 270062c; make signoff at 83c47b6)
+     - sign-off of sca and the project's checks
+     - +14.0 at SS
+     - 0.0
+     - +3.1 at FF
+     - 0
+     - LVS passes; routing 4 corner-spacing violations on M2 and M3, DRC 1 marker of M3.S.6, all between held-route wires and held wires
+     - SIGNOFF FAIL, 26 passed; 78.23 mW, IR 1.68%, 89,279 cells; views-check 10 passed
+     - release-1.6
+   * - release-1.6 (the same folder, make signoff at 0d4812e from the ECO sessions; signoff run at eaf1133)
+     - sign-off of sca and the project's checks
+     - +14.0 at SS
+     - 0.0
+     - +3.1 at FF
+     - 0
+     - DRC, LVS and routing pass; ECO route by the attempt without held wiring (18 nets, 718 s)
+     - SIGNOFF FAIL, 27 passed, on the stale pending row only; SIGNOFF PASS (28 passed) at eaf1133; 78.23 mW
+     - release-1.6

@@ -8,9 +8,9 @@ covariance of its three strongest beams. It is one flat ASAP7 hard macro at
 265-wire downlink antenna bus through with exactly two cycles of latency. The
 baseband chip carries two copies, one per 100 MHz carrier.
 
-![Unit map of sca, release 1.5, run release-1.5 (make unit-map)](runs/unit_map_release_1_5.png)
+![Unit map of sca, release 1.6, run release-1.6 (make unit-map)](runs/unit_map_release_1_6.png)
 
-The picture shows the final layout of `release-1.5` by unit: the power
+The picture shows the final layout of `release-1.6` by unit: the power
 column and covariance column A back to back left of the middle, covariance
 column B to their east, the DFT and power logic in the west, product, merge
 and covariance update logic in the channel, and readout, registers and the
@@ -32,43 +32,44 @@ reset), which `make eco-rtl` applies to a copy in `build/eco/rtl`; the bench
 is the frozen bench with `eco/tb.patch` and `eco/tb_release.patch`, in
 `build/eco/tb` (`make eco-tb`).
 
-**Release 1.5 is not signed off.** Its best layout, `release-1.5b`
-(commit 17eeef8), passes 27 checks of `signoff run signoff/sca.toml`,
-among them bench, gate simulation, coverage and mutants on the patched RTL,
-equivalence, the RTL comparison, crossings, LVS, DRC, timing in both modes
-at every corner, electrical limits, power (77.8 mW on the workload at TT,
-goal 82.0 mW) and IR drop, and fails `routing` on 4 end-of-line violations
-on M4 between the new net of a port buffer that the ECO added and a held
-wire (`signoff/pending`, `sca:routing`). It was built by three starts of
-make in one folder, not by one `make signoff` from a clean checkout
-(`runs/release-1.5.rst`).
+**Release 1.6 passes sign-off** (run `release-1.6`): `signoff run
+signoff/sca.toml` at commit eaf1133 on its layout ended in SIGNOFF PASS with
+28 checks passed, and the project's checks of `make signoff` passed
+(`runs/release-1.6.rst`). It is not yet signed off as the specification's
+requirements define it (Verification and sign-off), by one `make signoff`
+from a clean checkout: the layout was built
+in one folder from an empty `build/` by three starts of make, `make gds` at
+270062c, `make signoff` at 83c47b6, which rebuilt nothing, and `make
+signoff` at 0d4812e, which rebuilt the ECO stage onward with the new ECO
+route. That run failed only on the pending row of release 1.5's routing
+miss, which eaf1133 removes. The lock comparison is not applicable in a
+checkout without the lock beside it, and passes in the project's own
+(`signoff run --only lock`).
 
-Release 1.5 is a new run of the whole flow on the patched RTL, not a
-functional ECO on release 1.4's layout (`runs/release-1.5.rst`). Its
-changes:
+Release 1.6 is release 1.5 with two more patches and two flow changes, as a
+new run of the whole flow:
 
-- Register handshake (specification, Registers and resets). The handshake
-  takes `s_ahb_hresetn` from one flop, `hresetn_q`, which clears the request
-  toggle and starts the core side's copy, so the two are ordered by
-  construction. The two flops behind the acknowledge synchronizer are
-  cleared until the fourth edge after the last at which `hresetn_q` shows
-  the reset, and no access is issued before then, so no acknowledge raised
-  before the reset completes an access after it; the first access after
-  the reset takes 10 `hclk` cycles. The hold registers load only from an
-  address phase that is taken. The bench's `rst_ahb` run and the white-box
-  run `rst_ahb +late_reset_sample` fail on the RTL before the mend and pass
-  on it.
-- Shift mode. `flow/sca_shift.sdc` times `test_mode` as an input in place
-  of a case analysis, so OpenSTA passes the clock through the gates and the
-  registers behind them are timed for setup and hold at SS and FF. The
-  placed check finds no unconstrained endpoint in either mode; with the old
-  shift constraints it finds 16,053.
-- Tree stage. The register files' clock gates leave the clock net before
-  the tree is built and stand on taps chosen for a 40 ps lead, in place of
-  the macro clock buffers; a clock net over the fanout limit is split.
-- ECO stage. An input port without a buffer gets one (`scan_in[7]`, whose
-  buffer the scan restitch removes), routed by the held route of the
-  changed nets.
+- Register handshake (specification, Registers and resets). The two flops
+  behind the request synchronizer stay cleared for two `clk` edges after
+  the `clk` copy of `s_ahb_hresetn` releases. Where `hresetn_q` shows the
+  reset on one edge only, the last clearing of the request toggle and the
+  release of the copy leave the same `hclk` edge, and a toggle taken one
+  edge late could be served again. The white-box run `rst_ahb
+  +late_reset_sample` now also holds the first flop of the request
+  synchronizer over one `clk` edge after such a release; it fails on
+  release 1.5's RTL and passes on release 1.6's. The first access after a
+  reset keeps its 10 `hclk` cycles.
+- Tree stage. The scan restitch keeps each scan input's port buffer, so the
+  ECO adds none.
+- ECO stage. After the held route of the changed nets, the router's check
+  runs with every net plain; where it finds a violation with a routed net,
+  the changed nets are routed again without holding the others. On
+  `release-1.6a` the held route left 4 corner-spacing violations and one
+  DRC marker that only sign-off saw.
+
+Release 1.5 (`runs/release-1.5.rst`) is not signed off: its best layout,
+`release-1.5b`, failed `routing` on 4 end-of-line violations of the held
+ECO route.
 
 **Release 1.4 is not signed off**, and its layout is no longer built.
 Release 1.4 is release 1.3's layout with ECO 1 made as a functional ECO
@@ -95,41 +96,39 @@ restarts and was stopped in its full ECO route.
 
 | target (specification) | measured | run | commit |
 |---|---|---|---|
-| clock 813.8 ps at SS, 5% OCV, extracted | setup WNS +11.5 ps at SS, +133.7 at TT, +157.2 at FF | `release-1.5b`; TT and FF `release-1.5c` | 17eeef8, ec107c9 |
-| hold at every corner, both modes | +3.2 ps at FF, +5.3 at TT, +7.3 at SS, the same in shift mode with the gated registers timed | `release-1.5b`; per corner `release-1.5c` | 17eeef8, ec107c9 |
-| slew, capacitance and fanout limits, a buffer at every port | met (`electrical` passes) | `release-1.5b` | 17eeef8 |
-| clock slew at most 60 ps at TT | 46.7 ps | `release-1.5c` | ec107c9 |
-| port registers within 40 ps of the mean clock arrival | 30.2 ps (limit 40.69 ps) | `release-1.5c` | ec107c9 |
-| one vector per four cycles, sustained | 4.000 cycles per vector (bench `workload`) | `release-1.5b` | 17eeef8 |
-| full rate while every port ends a hop in one round, readouts waiting | 4.000 (bench `hopend_burst`) | `release-1.5b` | 17eeef8 |
-| results bit-exact to the reference model | bench passes on the patched RTL, and on the synthesized and routed netlists (24 of 24) | `release-1.5b` | 17eeef8 |
-| line and branch coverage 90% | 99.3% and 98.9% | `release-1.5b` | 17eeef8 |
-| mutants 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 | `release-1.5b` | 17eeef8 |
-| netlist equal to the synthesized netlist and to the RTL | equivalence and RTL comparison pass on the routed netlist | `release-1.5b` | 17eeef8 |
-| crossings and structure | pass on the routed netlist | `release-1.5b` | 17eeef8 |
-| DRC, LVS | pass | `release-1.5b` | 17eeef8 |
-| routing | **fails**: 4 end-of-line violations on M4 (`sca:routing`) | `release-1.5b` | 17eeef8 |
-| IR drop at most 3% | 1.67% (11.7 mV) | `release-1.5c` | ec107c9 |
-| power on the workload (TT), goal at most 82.0 mW | 77.8 mW (104.2 in `release-1.3`) | `release-1.5b` | 17eeef8 |
-| outline 138.672 x 194.130 um (fixed) | 138.672 x 194.130 um (26,920 um2) | `release-1.5b` | 17eeef8 |
-| about 50,000 placed cells (estimate) | 88,573 placed after the ECO, 85,227 synthesized (sizing rule in `runs/sizing.rst`) | `release-1.5c` | ec107c9 |
-| clock insertion and skew at the registers | mean 392.4 ps at SS, 231.6 ps at FF, skew 70.1 ps | `release-1.5c` | ec107c9 |
-| no control output unknown after reset | 8 passed, 0 failed (patched RTL) | `make reset-sim` in `release-1.5c` | ec107c9 |
-| scan shift through every chain | 8 of 8 chains, restitched in tree order, on the routed netlist | `make scan-sim` in `release-1.5c` | ec107c9 |
-| two-cycle bus latency on a netlist | passes on the routed netlist (9,999 cycles of 265 bits, zero-delay cell models) | `make bus-sim` in `release-1.5c` | ec107c9 |
-| two-cycle bus latency with SS delays | passes (503 cycles of 265 bits, SDF at SS on the bus cone) | `make bus-sim-sdf` in `release-1.5c` | ec107c9 |
-| per-bank loop slack at SS with OCV | macro to R1 +92.2 to +177.6 ps, R1 to R1 +245.0 to +284.7 ps (extracted) | `make loops` in `release-1.5c` | ec107c9 |
-| macro clock pins about 40 ps ahead of their bank's flops | 32.9 to 68.4 ps at SS, 24.4 to 44.4 ps at FF (extracted); macro input hold at least +5.7 ps at FF | `make macro-clock` in `release-1.5c` | ec107c9 |
-| SLVT at most 25% of cells | 2.27% of 88,573 standard cells (2.15% of their area) | `make design-report` in `release-1.5c` | ec107c9 |
-| hand-off views read back | `make views-check`: 10 passed, 0 failed | `make views` in `release-1.5c` | ec107c9 |
+| clock 813.8 ps at SS, 5% OCV, extracted | setup WNS +14.0 ps at SS, +135.3 at TT, +158.2 at FF | `release-1.6` | 0d4812e |
+| hold at every corner, both modes | +3.1 ps at FF, +10.4 at TT, +13.2 at SS, the same in shift mode with the gated registers timed | `release-1.6` | 0d4812e |
+| slew, capacitance and fanout limits, a buffer at every port | met (`electrical` passes) | `release-1.6` | 0d4812e |
+| clock slew at most 60 ps at TT | 41.7 ps | `release-1.6` | 0d4812e |
+| port registers within 40 ps of the mean clock arrival | 35.5 ps (limit 40.69 ps) | `release-1.6` | 0d4812e |
+| one vector per four cycles, sustained | 4.000 cycles per vector (bench `workload`) | `release-1.6` | 0d4812e |
+| full rate while every port ends a hop in one round, readouts waiting | 4.000 (bench `hopend_burst`) | `release-1.6` | 0d4812e |
+| results bit-exact to the reference model | bench passes on the patched RTL, and on the synthesized and routed netlists (24 of 24) | `release-1.6` | 0d4812e |
+| line and branch coverage 90% | 99.3% and 98.9% | `release-1.6` | 0d4812e |
+| mutants 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 20 of 20 | `release-1.6` | 0d4812e |
+| netlist equal to the synthesized netlist and to the RTL | equivalence and RTL comparison pass on the routed netlist | `release-1.6` | 0d4812e |
+| crossings and structure | pass on the routed netlist | `release-1.6` | 0d4812e |
+| DRC, LVS, routing | pass (0 routing violations, no DRC marker beyond a stock block's) | `release-1.6` | 0d4812e |
+| IR drop at most 3% | 1.68% (11.7 mV) | `release-1.6` | 0d4812e |
+| power on the workload (TT), goal at most 82.0 mW | 78.2 mW (104.2 in `release-1.3`) | `release-1.6` | 0d4812e |
+| outline 138.672 x 194.130 um (fixed) | 138.672 x 194.130 um (26,920 um2) | `release-1.6` | 0d4812e |
+| about 50,000 placed cells (estimate) | 89,279 placed, 85,380 synthesized (sizing rule in `runs/sizing.rst`) | `release-1.6` | 0d4812e |
+| clock insertion and skew at the registers | mean 391.9 ps at SS, 231.8 ps at FF, skew 97.1 ps | `release-1.6` | 0d4812e |
+| no control output unknown after reset | 8 passed, 0 failed (patched RTL) | `make reset-sim` in `release-1.6` | 0d4812e |
+| scan shift through every chain | 8 of 8 chains, restitched in tree order, on the routed netlist | `make scan-sim` in `release-1.6` | 0d4812e |
+| two-cycle bus latency on a netlist | passes on the routed netlist (9,999 cycles of 265 bits, zero-delay cell models) | `make bus-sim` in `release-1.6` | 0d4812e |
+| two-cycle bus latency with SS delays | passes (503 cycles of 265 bits, SDF at SS on the bus cone) | `make bus-sim-sdf` in `release-1.6` | 0d4812e |
+| per-bank loop slack at SS with OCV | macro to R1 +112.7 to +167.2 ps, R1 to R1 +227.6 to +296.0 ps (extracted) | `make loops` in `release-1.6` | 0d4812e |
+| macro clock pins about 40 ps ahead of their bank's flops | 26.4 to 60.4 ps at SS, 14.5 to 38.4 ps at FF (extracted); macro input hold at least +3.1 ps at FF | `make macro-clock` in `release-1.6` | 0d4812e |
+| SLVT at most 25% of cells | 2.62% of 89,279 standard cells (2.47% of their area) | `make design-report` in `release-1.6` | 0d4812e |
+| hand-off views read back | `make views-check`: 10 passed, 0 failed | `make views` in `release-1.6` | 0d4812e |
 
-`release-1.5b` and `release-1.5c` have the same cells and differ in the
-wires of the ECO route, so the figures of `release-1.5c` that the
-`release-1.5b` log does not print are given from `release-1.5c`. The macro
-clock lead, loop slack, scan shift, bus latency and views of release 1.5
-are in `runs/release-1.5.rst` as far as they ran; release 1.3's are in
-`runs/release-1.3.rst`. `runs/signoff.csv`, which the sign-off's `record` check compares
-against, holds the figures of `release-1.5` (`signoff run --record`).
+The sign-off figures are those of `make signoff` at 0d4812e, whose only
+failure was the stale pending row for routing; `signoff run` at eaf1133,
+without that row, read the same layout. The project's checks ran in the
+same `make signoff`. `runs/signoff.csv`, which the sign-off's `record`
+check compares against, holds the figures of `release-1.5` (`signoff run
+--record`); release 1.6's lie within its 2%.
 
 ## Closed and open
 
@@ -144,34 +143,31 @@ read-back. The project's checks (reset and scan simulations, bus latency on
 a netlist, per-bank loop report, design report, hold buffer report) were each
 seen to fail once on a bad input (`runs/verification.rst`).
 
-For release 1.5: the handshake mend, with tests that fail on the RTL
-before it and pass on it (`rst_ahb`, and the white-box run `rst_ahb
+For release 1.5 and 1.6: the handshake mends, each with tests that fail on
+the RTL before it and pass on it (`rst_ahb`, and the white-box run `rst_ahb
 +late_reset_sample`), the bench, gate simulation, coverage and mutants on
 the patched RTL (CI runs lock, design, bench, mutants and coverage of it);
 shift-mode timing of the registers behind the clock gates, with the placed
 check clean in both modes and seen to fail with the old shift constraints
 (16,053 unconstrained endpoints); the clock gates through the tree stage,
-the full route and the release flow's repair; and on `release-1.5b` every
-sign-off check but `routing`.
+the full route and the release flow's repair; a scan restitch that keeps
+the port buffers; an ECO route whose held result is checked by the router
+with every net plain, and every sign-off check on `release-1.6`.
 
 Open, and weaknesses:
 
-- Release 1.5 is not signed off: `routing` fails on `release-1.5b` with 4
-  end-of-line violations on M4 between the net of the port buffer that the
-  ECO added for `scan_in[7]` and a held wire (`sca:routing`). The held
-  route of the ECO does not hold new wires to end-of-line and corner
-  spacing against held wires, as on release 1.4. Releasing the held nets
-  beside the new nets' guides made it worse (`release-1.5c`: 43 routing
-  violations and 3 DRC markers; reverted).
-- The cause of the missing port buffer is in the tree stage: the scan
-  restitch (`flow/scan_order.tcl`) joins each chain's first flop to its scan
-  input's own net and removes the port buffer, and only the ECO's repair
-  puts one back. A restitch that keeps the port buffer would need no ECO
-  route at all for release 1.5; it needs a new run from the tree stage,
-  about two hours, and was not made.
-- Release 1.5 was built by three starts of make in one folder
-  (`release-1.5a` stopped on the tree stage's fanout check), not by one
-  `make signoff` from a clean checkout.
+- Release 1.6 was built by three starts of make in one folder, not by one
+  `make signoff` from a clean checkout, which is what the specification's
+  requirements take as signed off. A rebuild from a clean checkout of eaf1133 takes
+  about 2.5 hours on this machine and was not run.
+- The held ECO route does not hold new wires to the corner-spacing and
+  end-of-line rules against held wires. Its check now sends such a result
+  to the route without held wiring (718 s for 18 nets on `release-1.6`),
+  so the held route only saves time where it comes out clean.
+- The white-box run `rst_ahb +late_reset_sample` runs under `coverage`,
+  not under `bench`, and not on the netlists or in the mutant runs, where
+  the bound checks find no module. A late synchronizer stage exists in it
+  only as a forced flop.
 - Four mutants survive, at the bar of 26 of 30: two inverted clocks at
   clock-gate pins and two in `u_merge.cov_seen`, which only the bound checks
   see (`runs/release-1.5.rst`). No better test was written for them.
@@ -182,12 +178,13 @@ Open, and weaknesses:
   The 9 and 8 cycles of a first access on the second and third edge after
   release are derived and not simulated, and no run reaches a core reset
   while an access waits in DATA or HOLD.
-- Hold at FF is +3.2 ps, at the flow's 3 ps margin, in both modes.
-- The tree stage's estimate put the macro clock pins 35.9 to 61.7 ps ahead
-  of their bank's flops at SS (`release-1.5`, aim about 40 ps).
-- The project's own target of at most 85,000 cells after the ECO is
-  missed: 92,384 in the ECO report of `release-1.5`, against 92,487 in
-  `release-1.3`.
+- Hold at FF is +3.1 ps, at the flow's 3 ps margin, in both modes, and
+  the macros' input hold at FF is at least +3.1 ps (+5.7 in release 1.5).
+- The macro clock pins lead their bank's flops by 26.4 to 60.4 ps at SS
+  (aim about 40 ps): the tap choice corrects each pin once on the
+  placement estimate.
+- The project's own target of at most 85,000 cells is missed: 89,279
+  placed cells on `release-1.6`.
 - Release 1.4's open items stay in `signoff/pending` under `sca_eco1:`.
 - The timing models' early output arcs are the late tables moved by the
   early minus the late delay at the block's own load and a 5 ps
